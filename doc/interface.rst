@@ -135,7 +135,7 @@ Word   Bits     Field
 1      3:0      symbols (format 2: 1 or 2; format 3: 4 to 14)
 1      6:4      DMRS symbols (format 3: 1, 2 or 4; ignored for format 2)
 1      13:8     A (3 to 53)
-1      18:16    log2 N (5 to 9, polar only)
+1      19:16    log2 N (5 to 9, polar only)
 1      21:20    rate-matching mode (0 repetition, 1 puncturing, 2 shortening; polar only)
 1      31:24    T of the channel interleaver (polar only)
 2      10:0     E

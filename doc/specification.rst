@@ -109,7 +109,8 @@ Whitening and combining weights
 
 The whitening matrix W of a PRB is lower triangular with real diagonal
 entries d0 to d3 and complex entries w10, w20, w21, w30, w31, w32, each
-component a 12-bit integer standing for value / 1024. For each PRB k, once
+component a 12-bit integer standing for value / 1024. The occasion's PRB k
+uses the matrix written for PRB first_prb + k (mx_prb). For each PRB k, once
 its estimate is complete:
 
 ``hw[a] = sat(rnd(sum over b <= a of W[a][b] h[b], 10), 12)``
@@ -214,8 +215,10 @@ Polar decoder
 
 Code length N = 2^n, n = 5 to 9, with the frozen and parity-check (PC)
 flags of positions 0 to N-1 taken from the code map named by the
-descriptor. The K = A + Lc information positions (flags both 0) carry the
-payload bits a(0) .. a(A-1) followed by the CRC bits, in position order.
+descriptor. The flag of position 256 w + i is bit i of code-map word w
+(frozen) or word w + 2 (PC). A position with both flags set is frozen. The
+K = A + Lc information positions (flags both 0) carry the payload bits
+a(0) .. a(A-1) followed by the CRC bits, in position order.
 Lc is 6 for A = 12 to 19 (generator D^6 + D^5 + 1) and 11 for A >= 20
 (D^11 + D^10 + D^9 + D^5 + 1).
 

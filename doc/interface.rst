@@ -87,8 +87,11 @@ AHB-Lite slave
 
 The slave supports single 32-bit transfers (hsize = 2). hburst and hprot
 are ignored. Any other size, an unmapped address, and the cases marked
-below get a two-cycle ERROR response. Zero-wait OKAY otherwise, except the
-first transfer after hresetn is released (see Resets).
+below get a two-cycle ERROR response. Other transfers complete with a
+zero-wait OKAY, with two exceptions: a CMAP_WRITE always takes one wait
+state, because its map number arrives in the data phase and the busy check
+is registered, and the first transfer after hresetn is released is
+extended (see Resets).
 
 =======  ============  ====  =====================================================================
 Offset   Name          Type  Function

@@ -182,7 +182,10 @@ hresetn alone        The descriptor queue is emptied on both sides and queued de
 both                 As rst_n, and the AHB side starts empty.
 ===================  ==========================================================================
 
-REs that belong to a lost descriptor are dropped by the tag check. The
+After either reset the next queue slot is slot 0, whose words are those
+last written there, so software must write all thirteen DESC words again
+before the next DESC_PUSH. REs that belong to a lost descriptor are dropped
+by the tag check. The
 first AHB transfer after hresetn rises is captured, and its data phase is
 extended with hreadyout low until the internal hclk reset has ended.
 

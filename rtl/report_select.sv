@@ -237,16 +237,16 @@ module report_select (
   assign rpt_done = rpt_valid;
 
   // a missing result is reported with whatever the queue holds
-  result_present: assert property (@(posedge clk) disable iff (rst) !release_now || available)
+  result_present: assert property (@(posedge clk) disable iff (rst !== 1'b0) !release_now || available)
     else $error("report released without a result");
 
-  rm_without_crc: assert property (@(posedge clk) disable iff (rst) !(rm_res_valid && rm_res_crc_ok))
+  rm_without_crc: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rm_res_valid && rm_res_crc_ok))
     else $error("reed-muller result with crc_ok set");
 
-  choice_room: assert property (@(posedge clk) disable iff (rst) !(polar_push && polar_count == 2'd2) && !(rm_push && rm_count == 2'd2))
+  choice_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(polar_push && polar_count == 2'd2) && !(rm_push && rm_count == 2'd2))
     else $error("chosen result queue overflow");
 
-  pending_room: assert property (@(posedge clk) disable iff (rst) !adm_valid || pending_count != 3'd4 || release_now)
+  pending_room: assert property (@(posedge clk) disable iff (rst !== 1'b0) !adm_valid || pending_count != 3'd4 || release_now)
     else $error("admission queue overflow");
 
 endmodule

@@ -67,28 +67,35 @@ module dmrs_estimator (
   assign accept = fe_valid && fe_ready;
   assign accept_first = accept && fe_first;
 
-  always_ff @(posedge clk) begin
-    if (accept_first) begin
-      format3 <= fe_desc[8];
-      prb_count <= fe_desc[11:9];
-      first_prb <= fe_desc[23:16];
-      symbol_count <= fe_desc[35:32];
-      dmrs_symbol_count <= fe_desc[38:36];
-      reed_muller <= (fe_desc[45:40] < 6'd12);
-      log2n <= fe_desc[51:48];
-      rate_mode <= fe_desc[53:52];
-      interleaver_t <= fe_desc[63:56];
-      rate_e <= fe_desc[74:64];
-      hshift <= fe_desc[78:76];
-      zshift <= fe_desc[83:80];
-      llrshift <= fe_desc[87:84];
-      scrambling_x1 <= fe_desc[126:96];
-      scrambling_x2 <= fe_desc[158:128];
-      for (int d = 0; d < 4; d++) begin
-        dmrs_words[d] <= fe_desc[160 + 64 * d +: 63];
-      end
-      occasion_buffer <= buffer_next;
+  logic descriptor_clock;
+
+  clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(rst || accept_first),
+    .test_enable(test_en),
+    .gated_clk(descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock) begin
+    format3 <= fe_desc[8];
+    prb_count <= fe_desc[11:9];
+    first_prb <= fe_desc[23:16];
+    symbol_count <= fe_desc[35:32];
+    dmrs_symbol_count <= fe_desc[38:36];
+    reed_muller <= (fe_desc[45:40] < 6'd12);
+    log2n <= fe_desc[51:48];
+    rate_mode <= fe_desc[53:52];
+    interleaver_t <= fe_desc[63:56];
+    rate_e <= fe_desc[74:64];
+    hshift <= fe_desc[78:76];
+    zshift <= fe_desc[83:80];
+    llrshift <= fe_desc[87:84];
+    scrambling_x1 <= fe_desc[126:96];
+    scrambling_x2 <= fe_desc[158:128];
+    for (int d = 0; d < 4; d++) begin
+      dmrs_words[d] <= fe_desc[160 + 64 * d +: 63];
     end
+    occasion_buffer <= buffer_next;
   end
 
   always_ff @(posedge clk) begin
@@ -197,11 +204,10 @@ module dmrs_estimator (
   logic hold_release;
   logic dmrs_issue;
   logic data_move;
-  logic load_pending;
   logic weights_pending;
   logic first_data_pending;
 
-  assign dmrs_issue = hold_valid && !hold_data && !load_pending;
+  assign dmrs_issue = hold_valid && !hold_data;
   assign hold_release = (dmrs_issue && hold_antenna == 2'd3) || data_move;
   assign fe_ready = !hold_valid || hold_release;
 
@@ -209,10 +215,8 @@ module dmrs_estimator (
     if (rst) begin
       hold_valid <= 1'b0;
       hold_antenna <= '0;
-      load_pending <= 1'b0;
       first_data_pending <= 1'b0;
     end else begin
-      load_pending <= accept_first;
       if (accept) begin
         hold_valid <= 1'b1;
         hold_antenna <= '0;
@@ -229,18 +233,25 @@ module dmrs_estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_data <= this_data;
-      hold_sample <= fe_data;
-      hold_prb <= this_prb;
-      hold_symbol <= this_symbol[1:0];
-      hold_init <= (this_symbol == 4'd0) && (this_re == 4'd0);
-      hold_complete <= position_prb_end && (this_symbol == position_symbol_last);
-      hold_symbol_end <= position_symbol_end;
-      hold_first_data <= this_data && first_data_pending;
-      hold_last <= fe_last;
-    end
+  logic hold_clock;
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(rst || accept),
+    .test_enable(test_en),
+    .gated_clk(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_data <= this_data;
+    hold_sample <= fe_data;
+    hold_prb <= this_prb;
+    hold_symbol <= this_symbol[1:0];
+    hold_init <= (this_symbol == 4'd0) && (this_re == 4'd0);
+    hold_complete <= position_prb_end && (this_symbol == position_symbol_last);
+    hold_symbol_end <= position_symbol_end;
+    hold_first_data <= this_data && first_data_pending;
+    hold_last <= fe_last;
   end
 
   // reference of the DMRS RE in hold
@@ -254,16 +265,20 @@ module dmrs_estimator (
   logic signed [11:0] reference_real;
   logic signed [11:0] reference_imag;
 
-  assign reference_load = load_pending || (dmrs_issue && hold_antenna == 2'd3 && hold_symbol_end);
+  // the first DMRS symbol loads straight from the descriptor, so its first RE issues in the cycle after it arrives
+  logic reference_zadoff_chu;
+
+  assign reference_load = accept_first || (dmrs_issue && hold_antenna == 2'd3 && hold_symbol_end);
   assign reference_advance = dmrs_issue && hold_antenna == 2'd3;
-  assign reference_symbol = load_pending ? 2'd0 : hold_symbol + 2'd1;
-  assign reference_word = dmrs_words[reference_symbol];
+  assign reference_symbol = hold_symbol + 2'd1;
+  assign reference_word = accept_first ? fe_desc[222:160] : dmrs_words[reference_symbol];
+  assign reference_zadoff_chu = accept_first ? (fe_desc[11:9] == 3'd4) : (prb_count == 3'd4);
 
   phase_generator u_phase (
     .clk(clk),
     .load(reference_load),
     .advance(reference_advance),
-    .zadoff_chu(prb_count == 3'd4),
+    .zadoff_chu(reference_zadoff_chu),
     .pattern(reference_word[47:0]),
     .cyclic_shift(reference_word[51:48]),
     .root(reference_word[61:56]),
@@ -788,15 +803,22 @@ module dmrs_estimator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_move) begin
-      est_data <= hold_sample;
-      est_first <= hold_first_data;
-      est_last <= hold_last;
-      for (int a = 0; a < 4; a++) begin
-        est_h[24 * a +: 24] <= h_store[{hold_prb, 2'(a)}];
-        est_g[24 * a +: 24] <= g_store[{hold_prb, 2'(a)}];
-      end
+  logic output_clock;
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(rst || data_move),
+    .test_enable(test_en),
+    .gated_clk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    est_data <= hold_sample;
+    est_first <= hold_first_data;
+    est_last <= hold_last;
+    for (int a = 0; a < 4; a++) begin
+      est_h[24 * a +: 24] <= h_store[{hold_prb, 2'(a)}];
+      est_g[24 * a +: 24] <= g_store[{hold_prb, 2'(a)}];
     end
   end
 

@@ -221,7 +221,7 @@ module polar_decoder (
 
   assign second_word = forward ? write_word : read_raw;
 
-  // operand registers: first word whole, upper half of the second
+  // operand registers hold the first word whole and the upper half of the second
   logic [1023:0] first_word;
   logic [511:0] second_upper;
 
@@ -272,6 +272,13 @@ module polar_decoder (
   end
 
   logic [63:0] survivor_parent;
+  logic decision_valid;
+  logic decision_info;
+  logic [23:0] decision_parent;
+  logic [63:0] decision_parent_onehot;
+  logic [7:0] decision_u;
+  logic [8:0] decision_leaf;
+  logic decision_last;
 
   polar_crossbar u_xbar (
     .clk(gated_clk),
@@ -284,6 +291,8 @@ module polar_decoder (
     .set_level(op_level),
     .leaf_valid(op_leaf),
     .leaf_parent(survivor_parent),
+    .decision_valid(decision_valid),
+    .decision_parent(decision_parent_onehot),
     .a_source(a_source),
     .b_source(b_source),
     .a_operand(a_operand),
@@ -291,13 +300,6 @@ module polar_decoder (
   );
 
   // partial sums
-  logic decision_valid;
-  logic decision_info;
-  logic [23:0] decision_parent;
-  logic [63:0] decision_parent_onehot;
-  logic [7:0] decision_u;
-  logic [8:0] decision_leaf;
-  logic decision_last;
   logic [63:0] partial_sums;
 
   polar_psum u_psum (
@@ -441,17 +443,26 @@ module polar_decoder (
   );
 
   // path metric loop
+  logic size2_load;
   logic [63:0] slot_metric;
   logic [7:0] slot_active;
   logic [7:0] slot_crc_zero;
   logic [15:0] offset;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      size2_load <= 1'b0;
+    end else begin
+      size2_load <= ahead_single && ahead_level == 4'd1;
+    end
+  end
 
   polar_metric u_metric (
     .clk(gated_clk),
     .rst(rst),
     .start(hyp_start),
     .crc_long(payload_length >= 6'd20),
-    .load(op_single && op_level == 4'd1),
+    .load(size2_load),
     .load_magnitude(leaf_magnitude),
     .load_negative(leaf_negative),
     .load_pair_a(pair_a),

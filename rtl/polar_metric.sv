@@ -24,7 +24,8 @@ module polar_metric (
   output logic [15:0] offset
 );
 
-  // path state; penalised is the metric with the coming leaf's penalty already added
+  // path state
+  // penalised holds the metric with the coming leaf's penalty already added, so the leaf cycle has no adder.
   logic [7:0] metric [8];
   logic [7:0] penalised [8];
   logic negative [8];
@@ -37,20 +38,24 @@ module polar_metric (
   logic info;
   logic [4:0] rotated [8];
   logic [7:0] candidate_metric [16];
+  logic candidate_u [16];
+  logic kept [8];
+  logic [7:0] right_candidate [16];
+  logic survivor_u [8];
   logic [7:0] normalised_metric [16];
   logic [7:0] candidate_penalised [16];
-  logic [10:0] candidate_crc [16];
-  logic [4:0] candidate_parity [16];
   logic [7:0] right_llr [16];
   logic earlier [16][16];
-  logic [3:0] rank [16];
+  logic [8:0] count_low [16];
+  logic [8:0] count_high [16];
   logic [15:0] select [8];
   logic [7:0] next_metric [8];
   logic [7:0] next_penalised [8];
   logic next_negative [8];
   logic next_active [8];
-  logic [10:0] next_crc [8];
-  logic [4:0] next_parity [8];
+  logic [10:0] crc_view [8];
+  logic [4:0] parity_view [8];
+  logic decision_pc;
   logic normalise;
 
   assign info = !leaf_frozen && !leaf_pc;
@@ -89,42 +94,38 @@ module polar_metric (
     end
   endgenerate
 
-  // candidates come straight from registers
+  // candidate 2p+d of slot p agrees with the llr sign for d = 0 and takes the penalty for d = 1,
+  // so the compares see registers alone. The candidate's bit is u = d xor the sign.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      candidate_metric[2 * p] = negative[p] ? penalised[p] : metric[p];
-      candidate_metric[2 * p + 1] = negative[p] ? metric[p] : penalised[p];
-      rotated[p] = {parity[p][0], parity[p][4:1]};
-      for (int u = 0; u < 2; u++) begin
-        if (info) begin
-          candidate_crc[2 * p + u] = crc_step(crc[p], 1'(u), crc_long);
-          candidate_parity[2 * p + u] = {rotated[p][4:1], rotated[p][0] ^ 1'(u)};
-        end else begin
-          candidate_crc[2 * p + u] = crc[p];
-          candidate_parity[2 * p + u] = {rotated[p][4:1], rotated[p][0] & !leaf_pc};
-        end
-      end
+      candidate_metric[2 * p] = metric[p];
+      candidate_metric[2 * p + 1] = penalised[p];
+      candidate_u[2 * p] = negative[p];
+      candidate_u[2 * p + 1] = !negative[p];
+      rotated[p] = {parity_view[p][0], parity_view[p][4:1]};
+      kept[p] = 1'(leaf_pc & rotated[p][0]) ^ negative[p];
     end
   end
 
-  // normalisation: the survivors are all at 128 or more exactly when every active candidate is
+  // normalisation is decided on the candidates, because the survivors are all at 128 or more
+  // exactly when every active candidate is.
   always_comb begin
     normalise = 1'b1;
     for (int p = 0; p < 8; p++) begin
       if (info) begin
         normalise = normalise & (!active[p] | (candidate_metric[2 * p][7] & candidate_metric[2 * p + 1][7]));
       end else begin
-        normalise = normalise & (!active[p] | candidate_metric[2 * p + 32'(leaf_pc & rotated[p][0])][7]);
+        normalise = normalise & (!active[p] | candidate_metric[2 * p + 32'(kept[p])][7]);
       end
     end
     for (int i = 0; i < 16; i++) begin
       normalised_metric[i] = {candidate_metric[i][7] & !(normalise & active[i / 2]), candidate_metric[i][6:0]};
-      candidate_penalised[i] = add_penalty(normalised_metric[i], active[i / 2] ? right_llr[i][6:0] : 7'd0);
+      right_candidate[i] = candidate_u[i] ? right_llr[2 * (i / 2) + 1] : right_llr[2 * (i / 2)];
+      candidate_penalised[i] = add_penalty(normalised_metric[i], active[i / 2] ? right_candidate[i][6:0] : 7'd0);
     end
   end
 
-  // rank by counting, ties go to the lower candidate; the compares take registers directly
-  // and the llr signs only route their results
+  // rank by counting. Ties between slots go to the lower slot, and within a slot to u = 0.
   logic [8:0] value [8][2];
   logic later [8][8][2][2];
 
@@ -146,33 +147,46 @@ module polar_metric (
       earlier[i][i] = 1'b0;
     end
     for (int p = 0; p < 8; p++) begin
-      earlier[2 * p][2 * p + 1] = negative[p] && metric[p] != penalised[p];
+      earlier[2 * p][2 * p + 1] = negative[p] && metric[p] == penalised[p];
       earlier[2 * p + 1][2 * p] = !earlier[2 * p][2 * p + 1];
       for (int q = p + 1; q < 8; q++) begin
-        for (int u = 0; u < 2; u++) begin
-          for (int v = 0; v < 2; v++) begin
-            earlier[2 * p + u][2 * q + v] = later[p][q][1'(u) ^ negative[p]][1'(v) ^ negative[q]];
-            earlier[2 * q + v][2 * p + u] = !earlier[2 * p + u][2 * q + v];
+        for (int a = 0; a < 2; a++) begin
+          for (int b = 0; b < 2; b++) begin
+            earlier[2 * p + a][2 * q + b] = later[p][q][a][b];
+            earlier[2 * q + b][2 * p + a] = !later[p][q][a][b];
           end
         end
       end
     end
+  end
+
+  // the count is kept as two one-hot halves to find rank k without a full adder chain
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < 16; j++) begin
-        rank[i] = rank[i] + 4'(earlier[i][j]);
+      logic [3:0] low;
+      logic [3:0] high;
+      low = '0;
+      high = '0;
+      for (int j = 0; j < 8; j++) begin
+        low = low + 4'(earlier[i][j]);
+        high = high + 4'(earlier[i][j + 8]);
       end
+      count_low[i] = 9'(1 << low);
+      count_high[i] = 9'(1 << high);
     end
   end
 
-  // one-hot survivor select; frozen and pc leaves keep every path in its slot
+  // survivor select. Frozen and pc leaves keep every path in its slot.
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < 16; i++) begin
         if (info) begin
-          select[k][i] = rank[i] == 4'(k);
+          select[k][i] = 1'b0;
+          for (int x = 0; x <= k; x++) begin
+            select[k][i] = select[k][i] | (count_low[i][x] & count_high[i][k - x]);
+          end
         end else begin
-          select[k][i] = (i / 2 == k) && (1'(i % 2) == (leaf_pc & rotated[k][0]));
+          select[k][i] = (i / 2 == k) && (1'(i % 2) == kept[k]);
         end
       end
     end
@@ -184,15 +198,15 @@ module polar_metric (
       next_penalised[k] = '0;
       next_negative[k] = 1'b0;
       next_active[k] = 1'b0;
-      next_crc[k] = '0;
-      next_parity[k] = '0;
       for (int i = 0; i < 16; i++) begin
         next_metric[k] = next_metric[k] | ({8{select[k][i]}} & normalised_metric[i]);
         next_penalised[k] = next_penalised[k] | ({8{select[k][i]}} & candidate_penalised[i]);
-        next_negative[k] = next_negative[k] | (select[k][i] & right_llr[i][7]);
+        next_negative[k] = next_negative[k] | (select[k][i] & right_candidate[i][7]);
         next_active[k] = next_active[k] | (select[k][i] & active[i / 2]);
-        next_crc[k] = next_crc[k] | ({11{select[k][i]}} & candidate_crc[i]);
-        next_parity[k] = next_parity[k] | ({5{select[k][i]}} & candidate_parity[i]);
+      end
+      survivor_u[k] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        survivor_u[k] = survivor_u[k] | (select[k][i] & candidate_u[i]);
       end
       for (int p = 0; p < 8; p++) begin
         survivor_parent[8 * k + p] = select[k][2 * p] | select[k][2 * p + 1];
@@ -205,16 +219,12 @@ module polar_metric (
       for (int k = 0; k < 8; k++) begin
         metric[k] <= '0;
         active[k] <= k == 0;
-        crc[k] <= '0;
-        parity[k] <= '0;
       end
       offset <= '0;
     end else if (leaf) begin
       for (int k = 0; k < 8; k++) begin
         metric[k] <= next_metric[k];
         active[k] <= next_active[k];
-        crc[k] <= next_crc[k];
-        parity[k] <= next_parity[k];
       end
       if (normalise) begin
         offset <= offset + 16'd128;
@@ -222,7 +232,7 @@ module polar_metric (
     end
   end
 
-  // leaf llr: from the size 2 node for a left leaf, carried by the survivor for a right leaf
+  // a left leaf takes its llr from the size 2 node and a right leaf from its survivor
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       if (load) begin
@@ -242,9 +252,49 @@ module polar_metric (
     if (rst) begin
       decision_valid <= 1'b0;
       decision_info <= 1'b0;
+      decision_pc <= 1'b0;
     end else begin
       decision_valid <= leaf;
       decision_info <= leaf && info;
+      decision_pc <= leaf && leaf_pc && !leaf_frozen;
+    end
+  end
+
+  // crc and pc registers follow the survivors a cycle after the decision
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic [10:0] crc_in;
+      logic [4:0] parity_in;
+      logic [4:0] parity_turned;
+      crc_in = '0;
+      parity_in = '0;
+      for (int p = 0; p < 8; p++) begin
+        crc_in = crc_in | ({11{decision_parent_onehot[8 * k + p]}} & crc[p]);
+        parity_in = parity_in | ({5{decision_parent_onehot[8 * k + p]}} & parity[p]);
+      end
+      parity_turned = {parity_in[0], parity_in[4:1]};
+      if (!decision_valid) begin
+        crc_view[k] = crc[k];
+        parity_view[k] = parity[k];
+      end else if (decision_info) begin
+        crc_view[k] = crc_step(crc_in, decision_u[k], crc_long);
+        parity_view[k] = {parity_turned[4:1], parity_turned[0] ^ decision_u[k]};
+      end else begin
+        crc_view[k] = crc_in;
+        parity_view[k] = {parity_turned[4:1], parity_turned[0] & !decision_pc};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (rst || start) begin
+        crc[k] <= '0;
+        parity[k] <= '0;
+      end else begin
+        crc[k] <= crc_view[k];
+        parity[k] <= parity_view[k];
+      end
     end
   end
 
@@ -252,7 +302,7 @@ module polar_metric (
     if (leaf) begin
       for (int k = 0; k < 8; k++) begin
         decision_parent_onehot[8 * k +: 8] <= survivor_parent[8 * k +: 8];
-        decision_u[k] <= |(select[k] & 16'haaaa);
+        decision_u[k] <= survivor_u[k];
         decision_parent[3 * k +: 3] <= onehot_index(survivor_parent[8 * k +: 8]);
       end
     end
@@ -271,7 +321,7 @@ module polar_metric (
     for (int k = 0; k < 8; k++) begin
       slot_metric[8 * k +: 8] = metric[k];
       slot_active[k] = active[k];
-      slot_crc_zero[k] = crc_long ? (crc[k] == 11'd0) : (crc[k][5:0] == 6'd0);
+      slot_crc_zero[k] = crc_long ? (crc_view[k] == 11'd0) : (crc_view[k][5:0] == 6'd0);
     end
   end
 

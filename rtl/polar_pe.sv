@@ -6,7 +6,7 @@ module polar_pe (
   output logic [7:0] result
 );
 
-  // llrs are sign and magnitude: bit 7 is the sign, a zero may carry either sign
+  // llrs are kept as sign and magnitude with the sign in bit 7. A zero may carry either sign.
   logic sign_a;
   logic sign_b;
   logic [6:0] magnitude_a;
@@ -24,7 +24,7 @@ module polar_pe (
   assign a_smaller = magnitude_a < magnitude_b;
   assign magnitude_min = a_smaller ? magnitude_a : magnitude_b;
 
-  // g node: magnitudes add when the signs agree, else the larger one wins
+  // g node magnitudes add when the signs agree, else the larger one wins
   assign sum = {1'b0, magnitude_a} + {1'b0, magnitude_b};
   assign difference = a_smaller ? magnitude_b - magnitude_a : magnitude_a - magnitude_b;
 

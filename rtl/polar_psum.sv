@@ -69,9 +69,9 @@ module polar_psum (
           end
         end
       end else begin : g_single
-        always_ff @(posedge clk) begin
+        always_comb begin
           for (int k = 0; k < 8; k++) begin
-            group_bits[level][k] <= 8'(next_value[k]);
+            group_bits[level][k] = 8'(store[k]);
           end
         end
       end

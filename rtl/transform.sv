@@ -131,6 +131,7 @@ module transform (
   logic xf_load;
   logic xf_free;
   logic [1:0] engine_phase;
+  logic [1:0] size;
   logic engine_start;
   logic fill_release;
   logic xf_load_drain;
@@ -151,7 +152,7 @@ module transform (
     if (close_partial || (comb_first && first_output_pending)) begin
       comb_ready = 1'b0;
     end else if (current_format3) begin
-      comb_ready = (fill_state != FILL_FULL);
+      comb_ready = (fill_state != FILL_FULL) && !(engine_phase == ENGINE_THREE && current_size != size);
     end else begin
       comb_ready = engine_idle && xf_free;
     end
@@ -177,10 +178,17 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (comb_valid && comb_ready && comb_first) begin
-      input_occasion <= comb_occasion;
-    end
+  logic occasion_clock;
+
+  clock_gate u_occasion_gate (
+    .clk(clk),
+    .enable(rst || (comb_valid && comb_ready && comb_first)),
+    .test_enable(test_en),
+    .gated_clk(occasion_clock)
+  );
+
+  always_ff @(posedge occasion_clock) begin
+    input_occasion <= comb_occasion;
   end
 
   always_ff @(posedge clk) begin
@@ -233,7 +241,6 @@ module transform (
   end
 
   // symbol engine
-  logic [1:0] size;
   logic [3:0] last_m2;
   logic [4:0] rows;
   logic [4:0] three_count;
@@ -382,7 +389,7 @@ module transform (
       end else if (engine_phase == ENGINE_DRAIN) begin
         read_row[k] = (4'(drain_k2[k][1:0]) << size) | 4'(drain_m2);
       end else begin
-        read_row[k] = three_count[3:0];
+        read_row[k] = '0;
       end
     end
   end
@@ -399,7 +406,7 @@ module transform (
   end
 
   // The three-point pass visits the rows in the order in which the next symbol fills them, so the fill may
-  // start at once and never overtakes the pass.
+  // start at once and never overtakes the pass. A symbol of another size waits for the end of the pass.
   always_ff @(posedge clk) begin
     if (engine_phase != ENGINE_THREE) begin
       three_read_row <= '0;
@@ -502,15 +509,22 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold_bank <= a_capture_bank;
-      hold_m2 <= a_capture_m2;
-      for (int h = 0; h < 2; h++) begin
-        for (int ka = 0; ka < 4; ka++) begin
-          b_real[h][ka] <= b_value[h][ka][16:0];
-          b_imag[h][ka] <= b_value[h][ka][33:17];
-        end
+  logic b_clock;
+
+  clock_gate u_b_gate (
+    .clk(clk),
+    .enable(rst || hold_load),
+    .test_enable(test_en),
+    .gated_clk(b_clock)
+  );
+
+  always_ff @(posedge b_clock) begin
+    hold_bank <= a_capture_bank;
+    hold_m2 <= a_capture_m2;
+    for (int h = 0; h < 2; h++) begin
+      for (int ka = 0; ka < 4; ka++) begin
+        b_real[h][ka] <= b_value[h][ka][16:0];
+        b_imag[h][ka] <= b_value[h][ka][33:17];
       end
     end
   end
@@ -639,17 +653,24 @@ module transform (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_accumulate) begin
-      for (int k = 0; k < 3; k++) begin
-        for (int h = 0; h < 2; h++) begin
-          x_acc[k][2 * h] <= ((accumulate_m2 == 2'd0) ? 20'sd0 : x_acc[k][2 * h])
-                             + rotate_real(20'(signed'(read_register[k][36 * h +: 18])),
-                                           20'(signed'(read_register[k][36 * h + 18 +: 18])), accumulate_turns[k]);
-          x_acc[k][2 * h + 1] <= ((accumulate_m2 == 2'd0) ? 20'sd0 : x_acc[k][2 * h + 1])
-                                 + rotate_imag(20'(signed'(read_register[k][36 * h +: 18])),
-                                               20'(signed'(read_register[k][36 * h + 18 +: 18])), accumulate_turns[k]);
-        end
+  logic accumulate_clock;
+
+  clock_gate u_accumulate_gate (
+    .clk(clk),
+    .enable(rst || drain_accumulate),
+    .test_enable(test_en),
+    .gated_clk(accumulate_clock)
+  );
+
+  always_ff @(posedge accumulate_clock) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int h = 0; h < 2; h++) begin
+        x_acc[k][2 * h] <= ((accumulate_m2 == 2'd0) ? 20'sd0 : x_acc[k][2 * h])
+                           + rotate_real(20'(signed'(read_register[k][36 * h +: 18])),
+                                         20'(signed'(read_register[k][36 * h + 18 +: 18])), accumulate_turns[k]);
+        x_acc[k][2 * h + 1] <= ((accumulate_m2 == 2'd0) ? 20'sd0 : x_acc[k][2 * h + 1])
+                               + rotate_imag(20'(signed'(read_register[k][36 * h +: 18])),
+                                             20'(signed'(read_register[k][36 * h + 18 +: 18])), accumulate_turns[k]);
       end
     end
   end

@@ -108,7 +108,7 @@ module frontend_tb;
   logic cr_release_buffer = 1'b0;
   logic llr_done;
 
-  // +ignore_busy hides the buffer flags from the estimator, to show that the check above can fail
+  // +ignore_busy hides the buffer flags from the estimator, so that the buffer order check can be seen to fail
   logic [1:0] busy_seen;
 
   assign busy_seen = $test$plusargs("ignore_busy") ? 2'b00 : chllr_busy;
@@ -263,11 +263,20 @@ module frontend_tb;
     end
   end
 
+  // Like ingress, the source offers an RE only after a cycle with fe_ready high, and fe_ready must then still
+  // be high. A cycle in which an RE is due but fe_ready is low counts as a stall.
+  logic due;
+
+  assign due = !fe_valid && gap >= 4 && re_index < total_res && admitted;
+
   always @(posedge clk) begin
     if (rst) begin
       fe_valid <= 1'b0;
       gap <= 0;
-    end else if (fe_valid && fe_ready) begin
+    end else if (fe_valid) begin
+      if (!fe_ready) begin
+        fail("fe_ready fell in the cycle after it announced room");
+      end
       fe_valid <= 1'b0;
       gap <= 1;
       re_index <= re_index + 1;
@@ -276,23 +285,25 @@ module frontend_tb;
         last_seen[occasion_index] <= 1'b1;
         occasion_index <= occasion_index + 1;
       end
-    end else if (fe_valid) begin
-      stall_cycles <= stall_cycles + 1;
-      stall_run <= stall_run + 1;
-      if (stall_run + 1 > stall_longest) begin
-        stall_longest <= stall_run + 1;
-      end
-      if (u_dmrs.position_data) begin
-        stall_data_cycles <= stall_data_cycles + 1;
-      end
-      occasion_stall[occasion_index] <= occasion_stall[occasion_index] + 1;
-      if (stall_run + 1 > occasion_stall_longest[occasion_index]) begin
-        occasion_stall_longest[occasion_index] <= stall_run + 1;
-      end
     end else begin
       gap <= gap + 1;
-      stall_run <= 0;
-      if (gap >= 4 && re_index < total_res && admitted) begin
+      if (due && !fe_ready) begin
+        stall_cycles <= stall_cycles + 1;
+        stall_run <= stall_run + 1;
+        if (stall_run + 1 > stall_longest) begin
+          stall_longest <= stall_run + 1;
+        end
+        if (u_dmrs.position_data) begin
+          stall_data_cycles <= stall_data_cycles + 1;
+        end
+        occasion_stall[occasion_index] <= occasion_stall[occasion_index] + 1;
+        if (stall_run + 1 > occasion_stall_longest[occasion_index]) begin
+          occasion_stall_longest[occasion_index] <= stall_run + 1;
+        end
+      end else begin
+        stall_run <= 0;
+      end
+      if (due && fe_ready) begin
         fe_valid <= 1'b1;
         fe_data <= re_vectors[re_index][95:0];
         fe_first <= re_vectors[re_index][96];

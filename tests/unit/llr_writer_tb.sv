@@ -83,7 +83,7 @@ module llr_writer_tb;
     end
   endtask
 
-  // values: bursts and gaps, each occasion only once its buffer is free
+  // values in bursts and gaps, each occasion once its buffer is free
   int value_index = 0;
   int occasion_index = 0;
   int in_occasion = 0;

@@ -179,6 +179,12 @@ module polar_decoder_tb;
     end
   end
 
+  int gated_edges;
+
+  always @(posedge u_dut.gated_clk) begin
+    gated_edges <= gated_edges + 1;
+  end
+
   // one memory access per cycle on the path llr port, and only second words are forwarded
   always @(posedge clk) begin
     if (!rst && u_dut.llr_write && u_dut.read_valid) begin
@@ -227,7 +233,9 @@ module polar_decoder_tb;
     job_mode = '0;
     job_map = '0;
     job_a = '0;
+    gated_edges = 0;
     repeat (4) @(negedge clk);
+    check(gated_edges >= 3, "clock gate closed during reset");
     rst = 1'b0;
     for (int i = 0; i < 8; i++) begin
       @(negedge clk);
@@ -300,6 +308,11 @@ module polar_decoder_tb;
     for (int i = 0; i < 8; i++) begin
       check(u_dut.u_cmap.u_macro.mem[56 + i] == spare[i], $sformatf("code-map write to word %0d lost", 56 + i));
     end
+
+    // the decoder's clock stops while it is idle
+    gated_edges = 0;
+    repeat (100) @(negedge clk);
+    check(gated_edges == 0, $sformatf("%0d clock edges while idle", gated_edges));
     $display("results after the window end: whitened %0d, unwhitened %0d cycles at most", late[0], late[1]);
     for (int n = 5; n <= 9; n++) begin
       $display("decode cycles N=%0d: %0d (window %0d)", 1 << n, longest[n], window_of(n));

@@ -85,7 +85,7 @@ module transform_tb;
     end
   endtask
 
-  // inputs with random gaps; each occasion carries its own tag in the spare occasion bits
+  // inputs at random gaps, each occasion tagged in the spare occasion bits
   int value_index = 0;
   int occasion_index = 0;
   int in_occasion = 0;

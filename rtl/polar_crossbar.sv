@@ -72,7 +72,9 @@ module polar_crossbar (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      if (ahead_parent_channel) begin
+      if (rst) begin
+        source_onehot[k] <= 8'(1 << k);
+      end else if (ahead_parent_channel) begin
         source_onehot[k] <= 8'(1 << channel_slot);
       end else if (leaf_valid) begin
         source_onehot[k] <= survivor_source[k];

@@ -179,30 +179,42 @@ module polar_decoder (
   assign llr_write = write_due[1];
   assign llr_address = llr_write ? write_address : read_address;
 
-  genvar m;
-  generate
-    for (m = 0; m < 4; m++) begin : g_pllr
-      if (m == 1) begin : g_channel
-        sram_64x256 u_macro (
-          .clk(gated_clk),
-          .enable(llr_write || read_valid || copy_write),
-          .write(llr_write || copy_write),
-          .address(copy_write ? {1'b0, copy_address} : llr_address),
-          .write_data(copy_write ? copy_data : write_word[256 * m +: 256]),
-          .read_data(read_raw[256 * m +: 256])
-        );
-      end else begin : g_path
-        sram_64x256 u_macro (
-          .clk(gated_clk),
-          .enable(llr_write || read_valid),
-          .write(llr_write),
-          .address(llr_address),
-          .write_data(write_word[256 * m +: 256]),
-          .read_data(read_raw[256 * m +: 256])
-        );
-      end
-    end
-  endgenerate
+  sram_64x256 u_pllr0 (
+    .clk(gated_clk),
+    .enable(llr_write || read_valid),
+    .write(llr_write),
+    .address(llr_address),
+    .write_data(write_word[255:0]),
+    .read_data(read_raw[255:0])
+  );
+
+  // the channel region of slots 2 and 3 is written by the copy
+  sram_64x256 u_pllr1 (
+    .clk(gated_clk),
+    .enable(llr_write || read_valid || copy_write),
+    .write(llr_write || copy_write),
+    .address(copy_write ? {1'b0, copy_address} : llr_address),
+    .write_data(copy_write ? copy_data : write_word[511:256]),
+    .read_data(read_raw[511:256])
+  );
+
+  sram_64x256 u_pllr2 (
+    .clk(gated_clk),
+    .enable(llr_write || read_valid),
+    .write(llr_write),
+    .address(llr_address),
+    .write_data(write_word[767:512]),
+    .read_data(read_raw[767:512])
+  );
+
+  sram_64x256 u_pllr3 (
+    .clk(gated_clk),
+    .enable(llr_write || read_valid),
+    .write(llr_write),
+    .address(llr_address),
+    .write_data(write_word[1023:768]),
+    .read_data(read_raw[1023:768])
+  );
 
   // a second-word read of the word still waiting in the write register takes it from there
   always_ff @(posedge gated_clk) begin
@@ -249,11 +261,15 @@ module polar_decoder (
   logic [4:0] source_kind;
 
   always_ff @(posedge gated_clk) begin
-    source_kind <= {ahead_single && ahead_level == 4'd1,
-                    ahead_single && ahead_level == 4'd2,
-                    ahead_single && ahead_level == 4'd3,
-                    ahead_high,
-                    ahead_low};
+    if (rst) begin
+      source_kind <= '0;
+    end else begin
+      source_kind <= {ahead_single && ahead_level == 4'd1,
+                      ahead_single && ahead_level == 4'd2,
+                      ahead_single && ahead_level == 4'd3,
+                      ahead_high,
+                      ahead_low};
+    end
   end
 
   always_comb begin
@@ -304,6 +320,7 @@ module polar_decoder (
 
   polar_psum u_psum (
     .clk(gated_clk),
+    .rst(rst),
     .decision_valid(decision_valid),
     .decision_parent_onehot(decision_parent_onehot),
     .decision_u(decision_u),

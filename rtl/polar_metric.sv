@@ -24,8 +24,8 @@ module polar_metric (
   output logic [15:0] offset
 );
 
-  // path state
-  // penalised holds the metric with the coming leaf's penalty already added, so the leaf cycle has no adder.
+  // path state. Penalised holds the metric with the coming leaf's penalty already added, so the
+  // leaf cycle has no adder.
   logic [7:0] metric [8];
   logic [7:0] penalised [8];
   logic negative [8];
@@ -126,19 +126,21 @@ module polar_metric (
   end
 
   // rank by counting. Ties between slots go to the lower slot, and within a slot to u = 0.
-  logic [8:0] value [8][2];
-  logic later [8][8][2][2];
+  // Active paths always fill the lowest slots, so a higher slot can only precede a lower one
+  // when it is active itself, and the flag need not enter the compare.
+  logic [7:0] value [8][2];
+  logic below [8][8][2][2];
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      value[p][0] = {!active[p], metric[p]};
-      value[p][1] = {!active[p], penalised[p]};
+      value[p][0] = metric[p];
+      value[p][1] = penalised[p];
     end
     for (int p = 0; p < 8; p++) begin
       for (int q = p + 1; q < 8; q++) begin
         for (int a = 0; a < 2; a++) begin
           for (int b = 0; b < 2; b++) begin
-            later[p][q][a][b] = value[q][b] < value[p][a];
+            below[p][q][a][b] = active[q] && value[q][b] < value[p][a];
           end
         end
       end
@@ -152,27 +154,32 @@ module polar_metric (
       for (int q = p + 1; q < 8; q++) begin
         for (int a = 0; a < 2; a++) begin
           for (int b = 0; b < 2; b++) begin
-            earlier[2 * p + a][2 * q + b] = later[p][q][a][b];
-            earlier[2 * q + b][2 * p + a] = !later[p][q][a][b];
+            earlier[2 * p + a][2 * q + b] = below[p][q][a][b];
+            earlier[2 * q + b][2 * p + a] = !below[p][q][a][b];
           end
         end
       end
     end
   end
 
-  // the count is kept as two one-hot halves to find rank k without a full adder chain
+  // the count is kept as one-hot partial counts to find rank k without an adder chain
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      logic [3:0] low;
-      logic [3:0] high;
-      low = '0;
-      high = '0;
-      for (int j = 0; j < 8; j++) begin
-        low = low + 4'(earlier[i][j]);
-        high = high + 4'(earlier[i][j + 8]);
+      logic [4:0] quarter [4];
+      for (int g = 0; g < 4; g++) begin
+        logic [2:0] ones;
+        ones = 3'(earlier[i][4 * g]) + 3'(earlier[i][4 * g + 1]) + 3'(earlier[i][4 * g + 2])
+               + 3'(earlier[i][4 * g + 3]);
+        quarter[g] = 5'(1 << ones);
       end
-      count_low[i] = 9'(1 << low);
-      count_high[i] = 9'(1 << high);
+      count_low[i] = '0;
+      count_high[i] = '0;
+      for (int x = 0; x < 5; x++) begin
+        for (int y = 0; y < 5; y++) begin
+          count_low[i][x + y] = count_low[i][x + y] | (quarter[0][x] & quarter[1][y]);
+          count_high[i][x + y] = count_high[i][x + y] | (quarter[2][x] & quarter[3][y]);
+        end
+      end
     end
   end
 

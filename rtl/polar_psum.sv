@@ -1,5 +1,6 @@
 module polar_psum (
   input  logic clk,
+  input  logic rst,
   input  logic decision_valid,
   input  logic [63:0] decision_parent_onehot,
   input  logic [7:0] decision_u,
@@ -17,7 +18,7 @@ module polar_psum (
   // read selects are decoded a cycle early
   always_ff @(posedge clk) begin
     for (int l = 1; l <= 8; l++) begin
-      level_select[l] <= ahead_level == 4'(l);
+      level_select[l] <= !rst && ahead_level == 4'(l);
     end
   end
 

@@ -140,7 +140,7 @@ def main():
     summary = []
     total_moves = 0
 
-    # saturation: N = 512, 64 information and CRC bits, magnitude 8 with 10% wrong signs
+    # saturation case with N = 512, 64 information and CRC bits, and magnitude 8 with 10% wrong signs
     frozen, pc = code_map(53, 512, 9, MODE_REPETITION)
     payload = [rng.randrange(2) for _ in range(53)]
     x = polar.encode(payload, 9, frozen, pc)

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Polar decoder unit test against the reference model, in Verilator.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -359,17 +359,34 @@ module llr_writer (
 
   function automatic logic [63:0] merge(input logic [63:0] word, input logic [1:0] lane,
                                         input logic signed [5:0] whitened, input logic signed [5:0] unwhitened);
+    logic [7:0] old_w;
+    logic [7:0] old_u;
     logic signed [8:0] sum_w;
     logic signed [8:0] sum_u;
     logic [7:0] new_w;
     logic [7:0] new_u;
-    sum_w = 9'(signed'(word[16 * lane +: 8])) + 9'(whitened);
-    sum_u = 9'(signed'(word[16 * lane + 8 +: 8])) + 9'(unwhitened);
+    logic [63:0] result;
+    old_w = 8'd0;
+    old_u = 8'd0;
+    for (int index = 0; index < 4; index++) begin
+      if (lane == 2'(index)) begin
+        old_w = word[16 * index +: 8];
+        old_u = word[16 * index + 8 +: 8];
+      end
+    end
+    sum_w = {old_w[7], old_w} + {{3{whitened[5]}}, whitened};
+    sum_u = {old_u[7], old_u} + {{3{unwhitened[5]}}, unwhitened};
     new_w = (sum_w > 9'sd127) ? 8'sd127 : (sum_w < -9'sd127) ? -8'sd127 : sum_w[7:0];
     new_u = (sum_u > 9'sd127) ? 8'sd127 : (sum_u < -9'sd127) ? -8'sd127 : sum_u[7:0];
-    merge = word;
-    merge[16 * lane +: 8] = new_w;
-    merge[16 * lane + 8 +: 8] = new_u;
+    // constant part-selects only, because synthesis misread the indexed form
+    result = word;
+    for (int index = 0; index < 4; index++) begin
+      if (lane == 2'(index)) begin
+        result[16 * index +: 8] = new_w;
+        result[16 * index + 8 +: 8] = new_u;
+      end
+    end
+    return result;
   endfunction
 
   assign read_word = read_valid_bit ? sram_read_data : 64'd0;

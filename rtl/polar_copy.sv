@@ -119,7 +119,7 @@ module polar_copy (
       block = 5'(position >> block_shift);
       inner_mask = 9'((10'd1 << block_shift) - 10'd1);
       inner = position & inner_mask;
-      interleaved = 12'({INVERSE_PATTERN[5 * block +: 5]} << block_shift) | {3'b000, inner};
+      interleaved = ({7'd0, INVERSE_PATTERN[5 * block +: 5]} << block_shift) | {3'b000, inner};
       whitened[i] = sign_magnitude(cr_data[16 * i +: 8]);
       unwhitened[i] = sign_magnitude(cr_data[16 * i + 8 +: 8]);
       if (match_mode == MODE_SHORTENING && interleaved >= {1'b0, length}) begin
@@ -135,9 +135,13 @@ module polar_copy (
   // four read words make one channel word, whitened in slot 2 and unwhitened in slot 3
   always_ff @(posedge clk) begin
     if (data_valid[1]) begin
-      for (int i = 0; i < 4; i++) begin
-        write_data[8 * (4 * data_word[1][1:0] + i) +: 8] <= whitened[i];
-        write_data[128 + 8 * (4 * data_word[1][1:0] + i) +: 8] <= unwhitened[i];
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        if (data_word[1][1:0] == 2'(quarter)) begin
+          for (int i = 0; i < 4; i++) begin
+            write_data[8 * (4 * quarter + i) +: 8] <= whitened[i];
+            write_data[128 + 8 * (4 * quarter + i) +: 8] <= unwhitened[i];
+          end
+        end
       end
     end
   end

@@ -5,62 +5,21 @@ module twiddle_table (
   output logic signed [11:0] imag_part
 );
 
+  localparam logic [1151:0] TWIDDLE = {
+    24'hf7a3f7, 24'hef73dd, 24'he783b2, 24'he00377, 24'hd9132c, 24'hd2c2d4,
+    24'hcd426f, 24'hc89200, 24'hc4e188, 24'hc23109, 24'hc09086, 24'hc00000,
+    24'hc09f7a, 24'hc23ef7, 24'hc4ee78, 24'hc89e00, 24'hcd4d91, 24'hd2cd2c,
+    24'hd91cd4, 24'he00c89, 24'he78c4e, 24'hef7c23, 24'hf7ac09, 24'h000c00,
+    24'h086c09, 24'h109c23, 24'h188c4e, 24'h200c89, 24'h26fcd4, 24'h2d4d2c,
+    24'h32cd91, 24'h377e00, 24'h3b2e78, 24'h3ddef7, 24'h3f7f7a, 24'h400000,
+    24'h3f7086, 24'h3dd109, 24'h3b2188, 24'h377200, 24'h32c26f, 24'h2d42d4,
+    24'h26f32c, 24'h200377, 24'h1883b2, 24'h1093dd, 24'h0863f7, 24'h000400
+  };
+
   logic [23:0] value;
 
-  always_comb begin
-    case (index)
-      6'd0: value = 24'h000400;
-      6'd1: value = 24'h0863f7;
-      6'd2: value = 24'h1093dd;
-      6'd3: value = 24'h1883b2;
-      6'd4: value = 24'h200377;
-      6'd5: value = 24'h26f32c;
-      6'd6: value = 24'h2d42d4;
-      6'd7: value = 24'h32c26f;
-      6'd8: value = 24'h377200;
-      6'd9: value = 24'h3b2188;
-      6'd10: value = 24'h3dd109;
-      6'd11: value = 24'h3f7086;
-      6'd12: value = 24'h400000;
-      6'd13: value = 24'h3f7f7a;
-      6'd14: value = 24'h3ddef7;
-      6'd15: value = 24'h3b2e78;
-      6'd16: value = 24'h377e00;
-      6'd17: value = 24'h32cd91;
-      6'd18: value = 24'h2d4d2c;
-      6'd19: value = 24'h26fcd4;
-      6'd20: value = 24'h200c89;
-      6'd21: value = 24'h188c4e;
-      6'd22: value = 24'h109c23;
-      6'd23: value = 24'h086c09;
-      6'd24: value = 24'h000c00;
-      6'd25: value = 24'hf7ac09;
-      6'd26: value = 24'hef7c23;
-      6'd27: value = 24'he78c4e;
-      6'd28: value = 24'he00c89;
-      6'd29: value = 24'hd91cd4;
-      6'd30: value = 24'hd2cd2c;
-      6'd31: value = 24'hcd4d91;
-      6'd32: value = 24'hc89e00;
-      6'd33: value = 24'hc4ee78;
-      6'd34: value = 24'hc23ef7;
-      6'd35: value = 24'hc09f7a;
-      6'd36: value = 24'hc00000;
-      6'd37: value = 24'hc09086;
-      6'd38: value = 24'hc23109;
-      6'd39: value = 24'hc4e188;
-      6'd40: value = 24'hc89200;
-      6'd41: value = 24'hcd426f;
-      6'd42: value = 24'hd2c2d4;
-      6'd43: value = 24'hd9132c;
-      6'd44: value = 24'he00377;
-      6'd45: value = 24'he783b2;
-      6'd46: value = 24'hef73dd;
-      6'd47: value = 24'hf7a3f7;
-      default: value = 24'h000000;
-    endcase
-  end
-
+  // indices above 47 never occur
+  assign value = TWIDDLE[24 * index +: 24];
   assign real_part = value[11:0];
   assign imag_part = value[23:12];
 

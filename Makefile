@@ -1,0 +1,176 @@
+include tools/tools.mk
+
+TOP ?= geranium_pucch
+BUILD ?= build/$(TOP)
+RESULTS := $(BUILD)
+REPORTS := $(BUILD)/reports
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+PYTHON ?= python3
+TIMEOUT ?= timeout 7200
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+RTL_FILES ?= $(shell $(PYTHON) flow/design_files.py design.json)
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+CONSTRAINTS := $(SDC_FUNC) $(SDC_SHIFT)
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_ORDER := RVT LVT SLVT
+SYNTH_LIBS := $(foreach vt,$(VT_ORDER),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(LIB_DIR)/$(macro).lib)
+
+# cells kept out of synthesis
+# DFFHQx4 has no scan twin, and every flop must become an SDFH in the scan swap.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHLx* DLLx*
+
+SYNTH_NETLIST := $(RESULTS)/1_synth.v
+SYNTH_SDC := $(SDC_FUNC)
+SYNTH_STAGES := $(RESULTS)/synth_stages
+SYNTH_REFERENCE := $(RESULTS)/1_synth.ref.v
+
+export TOP RESULTS REPORTS PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_LIBS DONT_USE_CELLS \
+  SYNTH_NETLIST SYNTH_SDC SYNTH_STAGES SYNTH_REFERENCE SIGNOFF_SDC_DIR PYTHON
+
+FLOW_COMMON := flow/common.tcl $(CONSTRAINTS)
+STAMP = $(PYTHON) flow/stamp.py
+
+.PHONY: all synth floorplan place cts route final gds views equiv ci signoff check-placed check-targets power-sources outline pictures versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: gds views
+
+$(REPORTS):
+	mkdir -p $@
+
+# synthesis
+$(RESULTS)/1_synth.inputs: FORCE | $(REPORTS)
+	$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) -- $(TOP) "$(SYNTH_LIBS)" "$(DONT_USE_CELLS)"
+
+$(SYNTH_NETLIST): $(RESULTS)/1_synth.inputs
+	rm -rf $(SYNTH_STAGES)
+	$(TIMEOUT) $(SYNTH_RUN) > $(REPORTS)/1_synth.log 2>&1 || (tail -20 $(REPORTS)/1_synth.log; exit 1)
+	cp $(SDC_FUNC) $(RESULTS)/1_synth.sdc
+
+synth: $(SYNTH_NETLIST)
+
+# layout stages
+# Each stage reads the database of the stage before, and reruns only when the content of its
+# inputs changed, so an edit restarts the flow at the first stage that it touches.
+define stage
+$(RESULTS)/$(1).inputs: $(2) FORCE | $(REPORTS)
+	$$(STAMP) $$@ $(2) $(3) $$(FLOW_COMMON)
+
+$(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
+	$$(TIMEOUT) $$(PNR_RUN) -log $$(REPORTS)/$(1).log $(firstword $(3)) > /dev/null || (tail -30 $$(REPORTS)/$(1).log; exit 1)
+endef
+
+$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl flow/floorplan.py $(wildcard flow/outline.json)))
+$(eval $(call stage,2_2_scan_swap,$(RESULTS)/2_1_floorplan.odb,flow/scan_swap.tcl))
+$(eval $(call stage,2_3_taps,$(RESULTS)/2_2_scan_swap.odb,flow/taps.tcl))
+$(eval $(call stage,2_4_power,$(RESULTS)/2_3_taps.odb,flow/power.tcl))
+$(eval $(call stage,3_1_place_global,$(RESULTS)/2_4_power.odb,flow/place_global.tcl))
+$(eval $(call stage,3_2_scan_stitch,$(RESULTS)/3_1_place_global.odb,flow/scan_stitch.tcl flow/scan_chains.py))
+$(eval $(call stage,3_3_place_incremental,$(RESULTS)/3_2_scan_stitch.odb,flow/place_incremental.tcl))
+$(eval $(call stage,3_4_place_detail,$(RESULTS)/3_3_place_incremental.odb,flow/place_detail.tcl))
+$(eval $(call stage,4_cts,$(RESULTS)/3_4_place_detail.odb,flow/cts.tcl))
+$(eval $(call stage,5_1_route_global,$(RESULTS)/4_cts.odb,flow/route_global.tcl))
+$(eval $(call stage,5_2_route_detail,$(RESULTS)/5_1_route_global.odb,flow/route_detail.tcl))
+$(eval $(call stage,6_final,$(RESULTS)/5_2_route_detail.odb,flow/final.tcl))
+
+floorplan: $(RESULTS)/2_4_power.odb
+place: $(RESULTS)/3_4_place_detail.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_2_route_detail.odb
+final: $(RESULTS)/6_final.odb
+
+# gds merged with the macro and cell layouts
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/merge_gds.py
+	$(PYTHON) flow/merge_gds.py --def $(RESULTS)/6_final.def --out $@ --platform $(PLATFORM_DIR) > $(REPORTS)/6_gds.log 2>&1 || (tail -20 $(REPORTS)/6_gds.log; exit 1)
+
+gds: $(RESULTS)/6_final.gds
+
+# hand-off views
+# The timing models are written without the driving cells of the inputs, which would otherwise be
+# counted into every arc of the model.
+$(RESULTS)/views.sdc: $(SDC_FUNC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(RESULTS)/views/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/views.sdc flow/views.tcl
+	mkdir -p $(RESULTS)/views
+	VIEW_CORNER=$* $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/views_$*.log flow/views.tcl > /dev/null || (tail -20 $(REPORTS)/views_$*.log; exit 1)
+
+views: $(foreach corner,slow typical fast,$(RESULTS)/views/$(TOP)_$(corner).lib)
+
+# outline frozen from the measured areas of the current netlist
+outline: $(RESULTS)/2_1_floorplan.odb
+	$(PYTHON) flow/floorplan.py $(RESULTS)/2_1_floorplan.facts.json --outline flow/outline.json --freeze
+
+# power feed points of the sign-off configuration, from the M7 straps
+power-sources: $(RESULTS)/2_4_power.odb
+	$(PYTHON) flow/power_sources.py $(RESULTS)/2_4_power.straps signoff/$(TOP).toml
+
+# pictures of the placed and the routed design
+pictures: $(RESULTS)/3_4_place_detail.odb
+	for stage in 3_4_place_detail $(if $(wildcard $(RESULTS)/6_final.def),6_final); do \
+	  QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$$stage.def PICTURE_PNG=$(REPORTS)/$$stage.png \
+	    $(TIMEOUT) openroad -no_init -exit flow/picture.tcl > $(REPORTS)/$$stage.picture.log 2>&1 || exit 1; \
+	done
+
+versions:
+	$(TOOL_VERSIONS)
+
+# continuous integration
+# Sign-off of the sources, the flow through detailed placement with its own checks, equivalence
+# of the placed netlist with the rtl, the early sign-off of the placed DEF and the targets.
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	$(MAKE) $(RESULTS)/3_4_place_detail.odb
+	$(MAKE) check-placed
+	$(MAKE) equiv
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_4_place_detail.def --out build/signoff/ci-early
+	$(MAKE) check-targets
+	$(PYTHON) flow/power_sources.py $(RESULTS)/2_4_power.straps $(SIGNOFF_CONFIG) --check
+
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+
+# equivalence of the placed, scan-stitched netlist with the rtl
+$(RESULTS)/equiv.pass: $(RESULTS)/3_4_place_detail.odb tools/equiv.py
+	rm -f $@
+	$(TIMEOUT) $(EQUIV_RUN) --top $(TOP) --netlist $(RESULTS)/3_4_place_detail.v --reference $(SYNTH_REFERENCE) \
+	  --libs $(SYNTH_LIBS) --stages $(SYNTH_STAGES) --via $(SYNTH_NETLIST) --work $(RESULTS)/equiv --threads $(THREADS) \
+	  > $(REPORTS)/equiv.log 2>&1 \
+	  || (tail -20 $(REPORTS)/equiv.log; exit 1)
+	touch $@
+
+equiv: $(RESULTS)/equiv.pass
+
+# constraints, macros and supplies of the placed design, in each sign-off mode
+# A name in a constraint that matches nothing only warns in the timer, so the log is searched.
+$(RESULTS)/3_4_place_detail.%.check: $(RESULTS)/3_4_place_detail.odb flow/check_placed.tcl $(CONSTRAINTS)
+	rm -f $@
+	CHECK_STAGE=3_4_place_detail CHECK_MODE=$* $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/3_4_place_detail.$*.check.log flow/check_placed.tcl > /dev/null \
+	  || (tail -5 $(REPORTS)/3_4_place_detail.$*.check.log; exit 1)
+	! grep -E "not found|does nothing|matches nothing" $(REPORTS)/3_4_place_detail.$*.check.log
+	touch $@
+
+check-placed: $(RESULTS)/3_4_place_detail.func.check $(RESULTS)/3_4_place_detail.shift.check
+
+# floorplan and scan targets of a saved stage
+CHECK_STAGE ?= 3_4_place_detail
+$(RESULTS)/$(CHECK_STAGE).facts.tsv: $(RESULTS)/$(CHECK_STAGE).odb flow/dump_layout.tcl
+	CHECK_STAGE=$(CHECK_STAGE) $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/$(CHECK_STAGE).facts.log flow/dump_layout.tcl > /dev/null \
+	  || (tail -20 $(REPORTS)/$(CHECK_STAGE).facts.log; exit 1)
+
+check-targets: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py
+	$(PYTHON) flow/check_targets.py $< --summary $(REPORTS)/2_1_floorplan.json \
+	  $(if $(filter 6_final,$(CHECK_STAGE)),--def $(RESULTS)/6_final.def) > $(REPORTS)/$(CHECK_STAGE).targets.rpt; \
+	  status=$$?; cat $(REPORTS)/$(CHECK_STAGE).targets.rpt; exit $$status
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,70 @@
+source flow/common.tcl
+
+load_stage 3_4_place_detail {slow fast}
+layout_settings
+set block [ord::get_db_block]
+
+# srams leave the tree builder
+# The builder would give the SRAMs a macro tree of their own, clocked well before the flops that
+# talk to them. Their clock pins are taken off here and hung on the register tree afterwards.
+set sram_clocks {}
+foreach inst [macros] {
+  set pin [$inst findITerm clk]
+  lappend sram_clocks $inst [$pin getNet]
+  $pin disconnect
+}
+
+# clock tree
+# Clock wires are priced on M5, which has well under half the resistance per um of the default
+# estimate, and the tree is built of LVT buffers up to x12.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$::env(CTS_TOOL_ARGS)
+
+# srams back on the leaf net of the nearest register of their own clock
+proc nearest_leaf {inst root} {
+  set box [$inst getBBox]
+  set x [expr {[$box xMin] + [$box getDX] / 2}]
+  set y [expr {[$box yMin] + [$box getDY] / 2}]
+  set best ""
+  set best_distance 0
+  foreach flop [std_cells] {
+    if {![string match SDFH* [[$flop getMaster] getName]]} continue
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL" || [clock_root $net] ne $root} continue
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+foreach {inst net} $sram_clocks {
+  set leaf [nearest_leaf $inst [clock_root $net]]
+  if {$leaf eq ""} {
+    error "cts: no register tree near [$inst getName]"
+  }
+  [$inst findITerm clk] connect $leaf
+}
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $reports/4_cts.skew.rpt
+
+# timing repair at the slow and fast corners
+# SRAM inputs need hold margin at every corner, and shift paths are repaired with them because
+# the flow leaves scan_en free.
+repair_timing -setup -setup_margin 10 -max_passes 200
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,11 @@
+source flow/common.tcl
+
+load_stage 3_2_scan_stitch
+layout_settings
+
+# the stitched chains and their gates join the placement
+global_placement -incremental -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+report_stage 3_3_place_incremental
+save_stage 3_3_place_incremental

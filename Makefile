@@ -118,6 +118,10 @@ pictures: $(RESULTS)/3_4_place_detail.odb
 	    $(TIMEOUT) openroad -no_init -exit flow/picture.tcl > $(REPORTS)/$$stage.picture.log 2>&1 || exit 1; \
 	done
 
+# the README's picture, from the routed layout
+doc/layout.png: pictures
+	convert $(REPORTS)/6_final.png -resize 640x -colors 64 $@
+
 versions:
 	$(TOOL_VERSIONS)
 

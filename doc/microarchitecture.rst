@@ -91,6 +91,19 @@ Status (core to ahb_regs through synchronizers). ``core_idle``,
 ``map_inuse[15:0]`` (a map named by any occasion in the core, queued,
 received or decoded), ``re_error``.
 
+Front-end chain (dmrs_estimator to combiner to transform to llr_writer).
+Each link is a valid/ready stream with first and last flags and a 101-bit
+occasion word valid with first (zshift [3:0], llrshift [7:4], format 3
+[8], nPRB [11:9], E [22:12], Reed-Muller [23], log2 N [27:24], mode
+[29:28], T [37:30], scrambling x1 [68:38] and x2 [99:69], buffer [100]).
+``est_*`` carries the RE with its PRB's weights h and g (antenna a at bits
+24a+23:24a, I low), ``comb_*`` the values zw and zu ({Q, I}, 12 bits each),
+and ``xf_*`` the transform outputs ({Q, I}, 20 bits each; format 2 values
+pass through sign-extended). ``chllr_busy`` (llr_writer to
+dmrs_estimator) holds a buffer busy from its occasion's first value until
+its release, and the estimator holds the occasion's first data RE while it
+is set.
+
 Crossings
 ---------
 

@@ -1,1 +1,6 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
+r1,2026-12-23,28eb84b,synthesis,-,-,-,-,-,142085,31964,r1_first_synthesis.rst
+r1,2026-12-23,28eb84b,detailed placement,-0.071,-2.585,0.011,-,-,-,-,r1_first_synthesis.rst
+r1,2026-12-23,28eb84b,clock tree and repair,0.003,0.000,0.015,-,-,-,-,r2_first_layout.rst
+r1,2026-12-23,28eb84b,global route,0.022,0.000,0.012,0,-,-,-,r2_first_layout.rst
+r1,2026-12-23,28eb84b,final (flow timing),0.026,0.000,0.013,0,0,173953,26330,r2_first_layout.rst

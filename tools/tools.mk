@@ -20,4 +20,7 @@ export CTS_TOOL_ARGS
 # equivalence of a netlist against the rtl
 EQUIV_RUN = $(PYTHON) tools/equiv.py
 
+# four-state simulation of the testbench, called by tests/run_bench.sh
+SIM_RUN = $(SIM) sim
+
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version; $(SIM) --version; $(EQUIV) --version

@@ -78,7 +78,9 @@
       "+test=matrices",
       "+test=cmap_busy",
       "+test=resets",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=sweep",
+      "+test=lists"
     ],
     "timescale": "1ns/1ps"
   },

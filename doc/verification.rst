@@ -183,11 +183,16 @@ matrices      matrices for the same PRBs offered during the last symbol of  ever
               the occasion before, and two queued occasions A and B on the  matches
               same PRBs, both with new matrices offered while an earlier
               occasion on those PRBs is received, then one that reuses B's
-cmap_busy     ID and STATUS at rest, ERROR for unmapped addresses, sizes    every report and AHB response
-              other than 32 bits and DESC writes with two descriptors       matches: the writes named here
-              queued, then CMAP_WRITE to the map of a queued and of a       get ERROR except the one after
-              decoding occasion, the same write after its report, and an    the report, which gets OKAY
-              occasion decoded with the new map
+cmap_busy     ID and STATUS at rest, DESC and CMAP words read back, ERROR   every report and AHB response
+              for unmapped addresses, sizes other than 32 bits and DESC     matches: the writes named here
+              writes with two descriptors queued, then CMAP_WRITE to the    get ERROR except the one after
+              map of a queued and of a decoding occasion, the same write    the report, which gets OKAY,
+              after its report, and an occasion decoded with the new map,   STATUS shows both maps busy
+              then two polar descriptors queued on different maps, with a   while both are queued, and
+              CMAP_WRITE to the newer map in the transfer after its         STATUS[5] is 0 before the last
+              DESC_PUSH and to each map while both are queued, and last an  occasion and 1 after it
+              occasion with re_last on its first RE as well, which must
+              report unchanged
 resets        rst_n, hresetn and both at 16 hclk cycles in mid-traffic,     every report, latency and AHB
               the first access in the first cycle after each, a reset in    response matches, no lost
               each of 25 hclk cycles after a CMAP_WRITE and in each of 10   occasion reports, and STATUS
@@ -195,6 +200,16 @@ resets        rst_n, hresetn and both at 16 hclk cycles in mid-traffic,     ever
 saturation    two design-point occasions with A = 53 (64 information and    every report matches, crc_ok is
               CRC bits) whose channel LLRs are all 8 in magnitude, 115 of   1 and the payload is the one
               1,152 with the wrong sign                                     sent
+sweep         thirty-three polar occasions, two to four for each code       every report and latency
+              length and rate-matching mode that the shapes allow, with A   matches
+              of 12 to 19 (PC bits) and of 20 to 53, interference 10 dB
+              above or below the noise, each at the highest SNR of 8 dB
+              down to -4 dB whose reported metric is 8 to 240
+lists         low-SNR polar occasions chosen from the model's trace:        every report and latency
+              four in which several paths pass the CRC and the reported     matches
+              one is not the last of them, three in which the reported
+              path spends 8 or more leaves in slot 6, and one for each
+              code length and mode whose survivors change slot
 ============  ============================================================  ===============================
 
 Resets
@@ -258,3 +273,43 @@ through the reports that depend on it. Outcomes that the interface
 specification leaves open are accepted either way and are named above. The
 run with the scan ports, the gate-level runs and the coverage and mutant
 checks are part of sign-off and not of this script.
+
+Some changes of the sign-off's mutant check cannot reach a port under any
+stimulus that the interface specification allows. They were found by reading
+the RTL and are listed so that their survival is not taken for a gap in the
+bench.
+
+=====================================  ==========================================================
+Change                                 Why no port shows it
+=====================================  ==========================================================
+bit 1 of the sequencer's ``word``      The word only stays at its value between an even leaf and
+set while it steps from one leaf to    the next one, and is cleared before every node operation.
+the next                               During leaf operations it only selects the partial-sum
+                                       group, which is captured again before a node reads it.
+``u_pllr1`` enabled in every cycle     The decoder takes read data only in the cycle after a
+                                       read, so the extra reads reach no register that is used.
+``node16`` loaded at every             Each size-16 node rewrites both halves of ``node16``
+``op_low``                             before a size-8 node or a leaf reads it, and the memory
+                                       stage operations that also load it all come earlier.
+clock gate of ``g_weights[10]``        In each PRB job the HW sums come before the G sums, so the
+enabled for every kind of sum          extra load by the HW sum of PRB 2 is replaced by its G sum
+                                       before a data RE of that PRB is combined.
+``matrix_target`` taken in idle        ``mx_ready`` is low in the first MATRIX_LOW cycle, and a
+MATRIX_LOW cycles instead of at the    legal stream cannot change ``target`` between that idle
+low beat                               cycle and the low beat, except where hresetn empties the
+                                       queue in that very cycle.
+code-map acknowledge toggled when      STATUS[4] falls one ``clk`` cycle early, or three while the
+the request is taken                   decoder reads the maps. The word is copied when the
+                                       request is taken, so no later staging write can change it,
+                                       and the interface gives no cycle for the fall.
+an odd sine table entry changed        Every DMRS phase is even, because the steps 188, 282 and
+(for example entry 539)                24 and the quarter wave of 564 points are even, so odd
+                                       entries are never addressed.
+=====================================  ==========================================================
+
+A change to bit 15 of the hypothesis offset needs an offset of 32,768 or
+more, an average penalty above 64 at each of the 512 leaves. The channel LLR
+memory holds at most 93 in magnitude at N = 512 with E = 1,152. A random
+search over the signs of decoder inputs of that magnitude reached a
+hypothesis metric of 8,295, and no run reaches that offset. Whether any
+input can is not settled.

@@ -404,6 +404,162 @@ def run_lowsnr(case):
         case.occasion(occ)
 
 
+def polar_shapes():
+    """Every polar shape, by code length and rate-matching mode."""
+    shapes = {}
+    for fmt in (2, 3):
+        for n_prb in ([1, 2, 3, 4] if fmt == 2 else [1, 2, 4]):
+            for symbols in ([1, 2] if fmt == 2 else range(4, 15)):
+                for dmrs in ([1] if fmt == 2 else [1, 2, 4]):
+                    if fmt == 3 and dmrs >= symbols - 1:
+                        continue
+                    e = 16 * n_prb * symbols if fmt == 2 else 24 * n_prb * (symbols - dmrs)
+                    if e > 1152:
+                        continue
+                    for a in range(12, 54):
+                        if e < a + (9 if a <= 19 else 11):
+                            continue
+                        try:
+                            log2n, mode = transmit.choose_code(a, e)
+                            transmit.code_map(a, e, log2n, mode)
+                        except ValueError:
+                            continue
+                        shapes.setdefault((log2n, mode), []).append((fmt, n_prb, symbols, dmrs, a))
+    return shapes
+
+
+def detail(case, occ):
+    return model_occasion.process(occ.desc, occ.res, {**case.matrix_store, **occ.matrices},
+                                  {occ.desc.code_map: (occ.frozen, occ.pc)})
+
+
+def tuned(case, shape, inr_db, low=8, high=240, note=""):
+    """Polar occasion whose reported metric lies between low and high.
+
+    The SNR is lowered step by step from 8 dB. Inside this range a changed penalty on the
+    reported path shows in the report, which a clean occasion (metric 0) or a lost one (255)
+    would hide."""
+    fmt, n_prb, symbols, dmrs, a = shape
+    first_prb = case.rng.randrange(0, 257 - n_prb)
+    selective = case.rng.random() < 0.3
+    for snr_db in (8.0, 6.0, 4.0, 3.0, 2.0, 1.0, 0.0, -1.0, -2.0, -3.0, -4.0):
+        occ = make(case, fmt, n_prb, symbols, a, dmrs=dmrs, snr_db=snr_db, inr_db=inr_db,
+                   first_prb=first_prb, selective=selective, note=note)
+        report = detail(case, occ).report
+        if low <= report.metric <= high:
+            occ.note += ", %.0f dB SNR" % snr_db
+            return occ
+        case.occasions -= 1
+    return None
+
+
+def run_sweep(case):
+    shapes = polar_shapes()
+    for log2n, mode in sorted(shapes):
+        for short_crc in (True, False):
+            choices = [shape for shape in shapes[(log2n, mode)] if (shape[4] <= 19) == short_crc]
+            if not choices:
+                continue
+            for inr_db in (10.0, -10.0):
+                occ = tuned(case, case.rng.choice(choices), inr_db,
+                            note="N %d mode %d, interference %+.0f dB" % (1 << log2n, mode, inr_db))
+                if occ is None:
+                    continue
+                gaps = [case.rng.choice([0, 0, 0, 2, 9]) for _ in occ.res] if case.rng.random() < 0.3 else None
+                case.occasion(occ, gaps=gaps)
+
+
+def traceback_choices(occ, inputs):
+    """Slots that the traceback picks: the specified one, and the last active slot with a zero CRC."""
+    decoder = polar._Decoder(inputs, occ.desc.log2n, occ.frozen, occ.pc, occ.desc.a, False)
+    decoder.run()
+    passing = [slot for slot, path in enumerate(decoder.paths) if path.active and path.crc == 0]
+    result = polar.decode(inputs, occ.desc.log2n, occ.frozen, occ.pc, occ.desc.a)
+    if not passing:
+        return result, None
+    path = decoder.paths[passing[-1]]
+    info = [u for u, kind in zip(path.u, decoder.kinds) if kind == "info"]
+    return result, (info[:occ.desc.a], True, decoder.offset + path.metric)
+
+
+def late_crc_path(case, occ):
+    """True when the last slot with a zero CRC, taken instead of the best one, changes the report."""
+    trace = detail(case, occ)
+    hypotheses = []
+    for inputs in (trace.inputs_whitened, trace.inputs_unwhitened):
+        result, late = traceback_choices(occ, inputs)
+        hypotheses.append(late or (result.payload, result.crc_ok, result.metric))
+    return model_occasion.select(occ.desc, *hypotheses) != trace.report
+
+
+def slot_history(result):
+    """Slots that the chosen path held, leaf by leaf from the last, read back from the trace."""
+    slot = result.slot
+    history = []
+    for step in reversed(result.trace):
+        if step["kind"] == "info":
+            slot = step["parents"][slot]
+        history.append(slot)
+    return history
+
+
+def run_lists(case):
+    case.note("the CRC passes on several slots and the best of them is not the last")
+    found = 0
+    for attempt in range(400):
+        if found == 4:
+            break
+        fmt, n_prb, symbols, dmrs, a = case.rng.choice(
+            [(2, 2, 2, 1, 14), (2, 4, 2, 1, 16), (3, 1, 8, 1, 12), (3, 2, 9, 1, 18), (2, 3, 2, 1, 13)])
+        occ = make(case, fmt, n_prb, symbols, a, dmrs=dmrs, snr_db=case.rng.choice([-3.0, -2.0, -1.0]),
+                   inr_db=-10.0, first_prb=case.rng.randrange(0, 250),
+                   note="several paths pass the CRC")
+        if late_crc_path(case, occ):
+            case.occasion(occ)
+            found += 1
+        else:
+            case.occasions -= 1
+    if found < 4:
+        raise SystemExit("lists: %d occasions with several passing paths" % found)
+
+    case.note("the reported path was held in slot 6 for a while")
+    shapes = polar_shapes()
+    keys = sorted(shapes)
+    found = 0
+    for attempt in range(1500):
+        if found == 3:
+            break
+        fmt, n_prb, symbols, dmrs, a = case.rng.choice(shapes[keys[attempt % len(keys)]])
+        occ = make(case, fmt, n_prb, symbols, a, dmrs=dmrs, snr_db=case.rng.choice([-4.0, -3.0, -2.0]),
+                   inr_db=-10.0, first_prb=case.rng.randrange(0, 250))
+        trace = model_occasion.process(occ.desc, occ.res, {**case.matrix_store, **occ.matrices},
+                                       {occ.desc.code_map: (occ.frozen, occ.pc)}, trace=True)
+        result = trace.result_whitened if trace.report.whitened else trace.result_unwhitened
+        held = slot_history(result).count(6)
+        if held >= 8 and trace.report.metric < 255:
+            occ.note = "N %d, reported path in slot 6 at %d leaves" % (occ.desc.n, held)
+            case.occasion(occ)
+            found += 1
+        else:
+            case.occasions -= 1
+
+    case.note("low SNR over every code length, survivors moving between slots")
+    for log2n, mode in sorted(shapes):
+        for attempt in range(50):
+            fmt, n_prb, symbols, dmrs, a = case.rng.choice(shapes[(log2n, mode)])
+            occ = make(case, fmt, n_prb, symbols, a, dmrs=dmrs, snr_db=case.rng.choice([-2.0, -1.0, 0.0]),
+                       inr_db=case.rng.choice([-10.0, 12.0]), first_prb=case.rng.randrange(0, 250))
+            trace = model_occasion.process(occ.desc, occ.res, {**case.matrix_store, **occ.matrices},
+                                           {occ.desc.code_map: (occ.frozen, occ.pc)}, trace=True)
+            changes = [parent_changes(trace.result_whitened), parent_changes(trace.result_unwhitened)]
+            if min(changes) >= 4 and sum(trace.result_whitened.active) == 8:
+                occ.note = "N %d mode %d, survivors changed slot at %d and %d information leaves" \
+                    % (1 << log2n, mode, changes[0], changes[1])
+                case.occasion(occ)
+                break
+            case.occasions -= 1
+
+
 def run_short_behind(case):
     for round_index in range(2):
         case.occasion(design_point(case))
@@ -461,6 +617,14 @@ def run_cmap_busy(case):
     case.write(0x0FC, 0, error=True)
     case.write(DESC, 0, error=True, size=1)
     case.read(0x000, 0, 0, error=True, size=0)
+    for index in range(13):
+        case.write(DESC + 4 * index, (0x9E3779B9 * (index + 1)) & 0xFFFFFFFF)
+    for index in range(8):
+        case.write(CMAP + 4 * index, (0x7F4A7C15 * (index + 3)) & 0xFFFFFFFF)
+    for index in range(13):
+        case.read(DESC + 4 * index, (0x9E3779B9 * (index + 1)) & 0xFFFFFFFF)
+    for index in range(8):
+        case.read(CMAP + 4 * index, (0x7F4A7C15 * (index + 3)) & 0xFFFFFFFF)
     first = make(case, 2, 1, 2, 6, first_prb=30, note="queued with the queue full")
     second = make(case, 2, 1, 1, 9, first_prb=31, note="queued with the queue full")
     case.occasion(first, send_res=False)
@@ -499,6 +663,42 @@ def run_cmap_busy(case):
     after.frozen, after.pc = other_frozen, other_pc
     case.occasion(after)
     assert after.desc.code_map == number
+
+    case.note("two queued descriptors naming different maps, both maps busy")
+    older = make(case, 2, 2, 2, 21, first_prb=50, note="queued first, own map")
+    newer = make(case, 2, 3, 2, 33, first_prb=60, note="queued second, another map")
+    case.wait(CH_AHB, CNT_REPORTS, case.reported)
+    case.occasion(older, send_res=False)
+    case.occasion(newer, send_res=False, push=False)
+    older_map, newer_map = older.desc.code_map, newer.desc.code_map
+    assert older_map != newer_map
+    busy = (1 << (16 + older_map)) | (1 << (16 + newer_map))
+    for index in range(8):
+        case.write(CMAP + 4 * index, case.rng.getrandbits(32))
+    case.push_descriptor(newer.desc)
+    case.write(CMAP_WRITE, newer_map, error=True)
+    case.read(STATUS, busy | 2, busy | 3)
+    for number in (newer_map, older_map):
+        for index in range(8):
+            case.write(CMAP + 4 * index, case.rng.getrandbits(32))
+        case.write(CMAP_WRITE, number | (case.rng.randrange(4) << 4), error=True)
+        case.read(STATUS, busy, busy | STATUS_CMAP_PENDING)
+    case.handover(CH_AHB, [CH_RE], 1)
+    case.send_res(older)
+    case.send_res(newer)
+    case.wait(CH_AHB, CNT_RE_LAST, case.re_last_count - 1)
+    case.poll(STATUS, 1 << (16 + newer_map), busy, limit=400)
+    case.write(CMAP_WRITE, newer_map, error=True)
+    case.wait(CH_AHB, CNT_REPORTS, case.reported)
+    case.poll(STATUS, 0, busy)
+
+    case.note("re_last on the first RE as well as on the last")
+    case.read(STATUS, 0, STATUS_RE_ERROR)
+    early = make(case, 2, 1, 2, 9, first_prb=70, note="re_last on RE 0 and on the last RE")
+    case.occasion(early, send_res=False)
+    case.send_res(early, pin_last=[0, len(early.res) - 1])
+    case.wait(CH_AHB, CNT_REPORTS, case.reported)
+    case.read(STATUS, STATUS_RE_ERROR, STATUS_RE_ERROR)
 
 
 def staged_push(case, desc, retry=False, conditional=False):

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=build/tb
 threads=${THREADS:-4}
-all_runs=(workload mix lowsnr short_behind buffers f3_f2 matrices cmap_busy resets saturation)
+all_runs=(workload mix lowsnr short_behind buffers f3_f2 matrices cmap_busy resets saturation sweep lists)
 if [ $# -gt 0 ]; then
   runs=("$@")
 else

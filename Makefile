@@ -126,11 +126,11 @@ versions:
 	$(TOOL_VERSIONS)
 
 # continuous integration
-# Sign-off of the sources, the flow through detailed placement with its own checks, equivalence
+# Sign-off of the sources with coverage and mutants, the flow through detailed placement with its own checks, equivalence
 # of the placed netlist with the rtl, the early sign-off of the placed DEF and the targets.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) $(RESULTS)/3_4_place_detail.odb
 	$(MAKE) check-placed
 	$(MAKE) equiv

@@ -22,7 +22,34 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L 
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$::env(CTS_TOOL_ARGS)
 
 # srams back on the leaf net of the nearest register of their own clock
-proc nearest_leaf {inst root} {
+# A leaf is taken only behind the same clock gate as the SRAM's own clock, or behind none when the
+# SRAM has none, so that the SRAM keeps the enable of its unit.
+proc clock_source {net} {
+  global source_of
+  if {[info exists source_of($net)]} {
+    return $source_of($net)
+  }
+  set source ""
+  foreach port [$net getBTerms] {
+    set source [$port getName]
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set source [$inst getName]
+    } else {
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set source [clock_source [$input getNet]]
+      }
+    }
+  }
+  set source_of($net) $source
+  return $source
+}
+
+proc nearest_leaf {inst root source} {
   set box [$inst getBBox]
   set x [expr {[$box xMin] + [$box getDX] / 2}]
   set y [expr {[$box yMin] + [$box getDY] / 2}]
@@ -31,7 +58,7 @@ proc nearest_leaf {inst root} {
   foreach flop [std_cells] {
     if {![string match SDFH* [[$flop getMaster] getName]]} continue
     set net [[$flop findITerm CLK] getNet]
-    if {$net eq "NULL" || [clock_root $net] ne $root} continue
+    if {$net eq "NULL" || [clock_root $net] ne $root || [clock_source $net] ne $source} continue
     lassign [$flop getLocation] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -43,7 +70,7 @@ proc nearest_leaf {inst root} {
 }
 
 foreach {inst net} $sram_clocks {
-  set leaf [nearest_leaf $inst [clock_root $net]]
+  set leaf [nearest_leaf $inst [clock_root $net] [clock_source $net]]
   if {$leaf eq ""} {
     error "cts: no register tree near [$inst getName]"
   }

@@ -140,6 +140,49 @@ ci:
 
 signoff: gds views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	$(MAKE) own-checks
+
+# checks that the sign-off command does not make
+# Every part runs, so that one failure does not hide the others, and the target fails if any did.
+OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-latency
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  if [ $$status -ne 0 ]; then echo "own checks: FAIL"; else echo "own checks: PASS"; fi; exit $$status
+
+own-scan: $(RESULTS)/6_final.odb scripts/scan_shift.py tests/scan/scan_shift_tb.sv
+	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/3_2_scan_stitch.chains \
+	  --models $(PLATFORM_DIR)/verilog/stdcell --macros tb/macros --bench tests/scan/scan_shift_tb.sv \
+	  --work $(BUILD)/scan_shift --simulator "$(SIM_RUN)" --timeout 3600
+
+SLVT_LIMIT := 0.32
+own-vt: $(RESULTS)/6_final.odb scripts/vt_share.py
+	$(PYTHON) scripts/vt_share.py $(RESULTS)/6_final.v --limit $(SLVT_LIMIT)
+
+own-utilization: $(RESULTS)/6_final.odb scripts/utilization.py
+	$(MAKE) --no-print-directory CHECK_STAGE=6_final $(RESULTS)/6_final.facts.tsv
+	$(PYTHON) scripts/utilization.py --floorplan $(REPORTS)/2_1_floorplan.json --facts $(RESULTS)/6_final.facts.tsv
+
+# slow corner, extracted parasitics
+$(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt &: $(RESULTS)/6_final.odb scripts/final_timing.tcl $(FLOW_COMMON)
+	rm -f $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt
+	$(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/6_final.timing.log scripts/final_timing.tcl > /dev/null \
+	  || (tail -20 $(REPORTS)/6_final.timing.log; exit 1)
+
+CLOCK_SKEW_BOUNDS := clk=60 hclk=100
+own-clocks: $(REPORTS)/6_final.clock.rpt scripts/clock_tree.py
+	$(PYTHON) scripts/clock_tree.py $< $(addprefix --bound ,$(CLOCK_SKEW_BOUNDS))
+
+own-targets:
+	$(MAKE) --no-print-directory CHECK_STAGE=6_final check-targets
+
+own-metric: $(REPORTS)/6_final.metric.rpt scripts/metric_loop.py
+	$(PYTHON) scripts/metric_loop.py $<
+
+# reads the logs of the last tests/run_bench.sh, which must be newer than the RTL and the bench
+own-latency: scripts/report_latency.py
+	$(PYTHON) scripts/report_latency.py --logs build/tb/logs --limit 3500
 
 # equivalence of the placed, scan-stitched netlist with the rtl
 $(RESULTS)/equiv.pass: $(RESULTS)/3_4_place_detail.odb tools/equiv.py

@@ -313,3 +313,61 @@ memory holds at most 93 in magnitude at N = 512 with E = 1,152. A random
 search over the signs of decoder inputs of that magnitude reached a
 hypothesis metric of 8,295, and no run reaches that offset. Whether any
 input can is not settled.
+
+Checks of the final layout
+--------------------------
+
+``make own-checks`` runs the checks that the sign-off command does not make,
+on the final database and netlist of the layout flow, and ``make signoff``
+runs it after the sign-off command. Each check prints one PASS or FAIL line
+per item and exits non-zero on any failure. A missing file, report section or
+tool, a line that cannot be parsed, a crash or a time-out counts as a failure.
+Every part runs even when an earlier one failed, and the target fails if any
+did.
+
+=====================  ==================================================  ==========================================
+Target                 Check                                               Fails when
+=====================  ==================================================  ==========================================
+``own-scan``           scan shift through all sixteen chains of the        a chain does not repeat its input after
+                       final netlist, in the simulator named in tools      exactly its length in flops, with the
+                                                                           polarity of that length
+``own-vt``             SLVT cells among the standard cells of the final    the share is above 32%
+                       netlist, fill, decap and taps aside
+``own-utilization``    cell and macro area over the core area, at the      the floorplan is more than 1 point from
+                       floorplan and on the final layout                   53%, or the final value cannot be found
+``own-clocks``         insertion delay of the register sinks of each       the skew of ``clk`` is above 60 ps or
+                       clock, slow corner, extracted parasitics            that of ``hclk`` above 100 ps
+``own-targets``        ``check-targets`` on the final stage (pin sides,    any target of that check fails
+                       macro orientation and the rest)
+``own-metric``         worst setup slack of the paths that start and end   the slack is negative
+                       at registers under ``u_polar.u_metric``, slow
+                       corner, extracted parasitics
+``own-latency``        ``FIGURE report_latency_cycles`` of every run of    a log is missing or older than the RTL,
+                       ``tests/run_bench.sh``, the four-state run          the bench or its cases, or the figure is
+                       included                                            absent or above 3,500
+=====================  ==================================================  ==========================================
+
+The skew bounds are the project's working goal for the clock tree and not a
+requirement of the specification. Skew is the spread of the late clock
+arrival over the flops of one clock, so it bounds the skew of every pair of
+them. ``scripts/final_timing.tcl`` writes these figures and the path-metric
+loop slack to ``6_final.clock.rpt`` and ``6_final.metric.rpt`` in the reports
+folder.
+
+Scan shift. ``tests/scan/scan_shift_tb.sv`` holds ``scan_en`` and
+``test_mode`` at 1 and runs ``clk`` and ``hclk`` at 100 MHz, ``hclk`` a
+quarter period later. Each chain is fed its own pseudo-random sequence on the
+falling edge of its clock (chains 0 to 14 on ``clk``, chain 15 on ``hclk``),
+and every ``scan_out`` is sampled on the same edge. The run lasts the longest
+chain plus 512 cycles. ``scripts/scan_shift.py`` then searches every delay
+and both polarities at which the output repeats the input until the end of
+the run, and requires exactly one match, at the chain length from
+``3_2_scan_stitch.chains``. Each SDFH inverts, so a chain of odd length
+inverts. The simulation is four-state from an unknown start, so an unknown
+output never matches. The kit models only its RVT cells, so the script
+writes a cell library under the build folder in which the LVT and SLVT names
+are copies of the RVT models.
+
+The latency check only confirms that the bench printed the figure within the
+bound. The latency of each occasion against its specified L is checked inside
+the bench.

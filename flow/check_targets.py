@@ -20,7 +20,7 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 SUPPLY_STRAPS = {"M1", "M5", "M6", "M7"}
 NEXT_LEVEL = {"M8", "M9"}
 CORE_CHAINS, AHB_CHAIN = range(15), 15
-REPEATER = re.compile(r"(BUF|INV|HB)")
+REPEATER = re.compile(r"(CK)?(BUF|INV|HB)")
 SCAN_GATE = re.compile(r"scan_(in|out)_gate\d+")
 ORIENTATIONS = {"wmat_lo": "MY", "wmat_hi": "MY", "pllr0": "MY", "pllr1": "MY", "dbits": "MY",
                 "pllr2": "R0", "pllr3": "R0", "cmap": "R0", "chllr": "R0"}

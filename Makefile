@@ -138,13 +138,16 @@ ci:
 	$(MAKE) check-targets
 	$(PYTHON) flow/power_sources.py $(RESULTS)/2_4_power.straps $(SIGNOFF_CONFIG) --check
 
+# The whole run writes its figures to runs/signoff.csv, which is committed with the layout it judged.
+# Six cores kept the whole run of the r2 layout at about 31 GB.
+SIGNOFF_JOBS ?= 6
 signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record --out build/signoff/$(TOP)
 	$(MAKE) own-checks
 
 # checks that the sign-off command does not make
 # Every part runs, so that one failure does not hide the others, and the target fails if any did.
-OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-latency
+OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-bench own-latency
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -179,6 +182,11 @@ own-targets:
 
 own-metric: $(REPORTS)/6_final.metric.rpt scripts/metric_loop.py
 	$(PYTHON) scripts/metric_loop.py $<
+
+# the bench's runs and its four-state run, in which no control output may be unknown after reset;
+# they leave the logs that own-latency reads
+own-bench:
+	tests/run_bench.sh
 
 # reads the logs of the last tests/run_bench.sh, which must be newer than the RTL and the bench
 own-latency: scripts/report_latency.py

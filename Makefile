@@ -76,7 +76,7 @@ $(eval $(call stage,3_3_place_incremental,$(RESULTS)/3_2_scan_stitch.odb,flow/pl
 $(eval $(call stage,3_4_place_detail,$(RESULTS)/3_3_place_incremental.odb,flow/place_detail.tcl))
 $(eval $(call stage,4_cts,$(RESULTS)/3_4_place_detail.odb,flow/cts.tcl))
 $(eval $(call stage,5_1_route_global,$(RESULTS)/4_cts.odb,flow/route_global.tcl))
-$(eval $(call stage,5_2_route_detail,$(RESULTS)/5_1_route_global.odb,flow/route_detail.tcl))
+$(eval $(call stage,5_2_route_detail,$(RESULTS)/5_1_route_global.odb,flow/route_detail.tcl flow/cell_v1.py))
 $(eval $(call stage,6_final,$(RESULTS)/5_2_route_detail.odb,flow/final.tcl))
 
 floorplan: $(RESULTS)/2_4_power.odb

@@ -149,7 +149,9 @@ M7     vertical    0.544       10.8        straps over the full height, block su
 =====  ==========  ==========  ==========  ==============================================
 
 Pitches are per net, with VDD and VSS straps interleaved. Macros connect
-from the M5 straps to their M4 supply pins.
+from the M5 straps to their M4 supply pins. The M1 rails join the M5 straps
+by via stacks, and signal V1 cuts are kept 30 nm from the stacks' V1 cuts,
+as the rule deck asks.
 
 Static drop is limited to 3% per rail at the typical corner (0.70 V),
 which is 21 mV on VDD and 21 mV on VSS. This is the block's share only.
@@ -202,7 +204,8 @@ nets, early and late, and 10% on the SRAM instances, which have typical
 views only.
 
 The ``clk`` tree is rooted at the west pin and serves every flop and all
-nine macros. The macros' clock pins hang on the register tree and are not
+nine macros. The macros' clock pins hang on the register tree, each behind a
+buffer of its own fed from a branch of the nearest registers, and are not
 given a tree of their own, because a separate macro tree spreads their
 arrival times against the flops that read them and costs hold buffers.
 Clock nets are routed on M5 and M6 where possible, since those layers have

@@ -21,7 +21,7 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$::env(CTS_TOOL_ARGS)
 
-# srams back on the leaf net of the nearest register of their own clock
+# srams back behind the leaf of the nearest register of their own clock
 # A leaf is taken only behind the same clock gate as the SRAM's own clock, or behind none when the
 # SRAM has none, so that the SRAM keeps the enable of its unit.
 proc clock_source {net} {
@@ -69,13 +69,52 @@ proc nearest_leaf {inst root source} {
   return $best
 }
 
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net that feeds the leaf's
+# buffer. Hung on the leaf itself, the SRAM's 25 fF clock pin behind a BUFx4 gave that leaf's flops
+# 70 ps of slew at the typical corner (run r4, clocks check), over the 60 ps limit.
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
 foreach {inst net} $sram_clocks {
   set leaf [nearest_leaf $inst [clock_root $net] [clock_source $net]]
   if {$leaf eq ""} {
     error "cts: no register tree near [$inst getName]"
   }
-  [$inst findITerm clk] connect $leaf
+  set feed ""
+  foreach pin [$leaf getITerms] {
+    if {[$pin isOutputSignal]} {
+      set input [[$pin getInst] findITerm A]
+      if {$input ne "NULL"} {
+        set feed [$input getNet]
+      }
+    }
+  }
+  if {$feed eq "" || $feed eq "NULL"} {
+    error "cts: the leaf [$leaf getName] near [$inst getName] has no buffer"
+  }
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "cts: no clock pin shape on [$inst getName]"
+  }
+  set box [$inst getBBox]
+  set gap [ord::microns_to_dbu 3.0]
+  if {$pin_x < [$box xMin] + [$box getDX] / 2} {
+    set x [expr {[$box xMin] - $gap - [$sram_buffer getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$index]
+  set buffered [odb::dbNet_create $block clknet_sram_$index]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $buffered
+  $clock_pin connect $buffered
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$inst getName] on clkbuf_sram_$index, fed by [$feed getName] beside leaf [$leaf getName]"
+  incr index
 }
+detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

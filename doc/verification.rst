@@ -342,6 +342,8 @@ Target                 Check                                               Fails
 ``own-metric``         worst setup slack of the paths that start and end   the slack is negative
                        at registers under ``u_polar.u_metric``, slow
                        corner, extracted parasitics
+``own-bench``          ``tests/run_bench.sh``: the twelve bench runs and   a run fails, or a control output is
+                       the four-state run in the team's simulator          unknown after reset in the four-state run
 ``own-latency``        ``FIGURE report_latency_cycles`` of every run of    a log is missing or older than the RTL,
                        ``tests/run_bench.sh``, the four-state run          the bench or its cases, or the figure is
                        included                                            absent or above 3,500

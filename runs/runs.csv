@@ -7,3 +7,7 @@ r1,2026-12-23,28eb84b,final (flow timing),0.026,0.000,0.013,0,0,173953,26330,r2_
 r2,2026-12-23,54644e5,clock tree and repair,0.009,0.000,0.015,-,-,-,-,r2_first_layout.rst
 r2,2026-12-23,54644e5,final (flow timing),0.032,0.000,0.012,0,0,174322,26394,r2_first_layout.rst
 r4,2026-12-23,54644e5,whole sign-off,0.041,0.000,0.012,0,160,174322,26159,r4_whole_signoff.rst
+r5,2026-12-23,3ba28df,clock tree and repair,0.018,0.000,0.015,-,-,-,-,r5_clock_and_v1.rst
+r5,2026-12-23,3ba28df,global route,0.022,0.000,0.013,0,-,-,-,r5_clock_and_v1.rst
+r5,2026-12-23,3ba28df,final (flow timing),0.033,0.000,0.012,0,0,170422,26039,r5_clock_and_v1.rst
+r6,2026-12-23,3ba28df,whole sign-off (make signoff),0.041,0.000,0.012,0,0,170422,25804,r6_clean_signoff.rst

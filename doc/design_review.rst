@@ -142,3 +142,17 @@ title and section.
        until the internal reset has ended (Geranium-PUCCH interface,
        resets).
      - resets
+   * - Found after RTL freeze, by the Reed-Muller choice study of the
+       reference model: the Reed-Muller rule reported the hypothesis with
+       the larger bare metric, but the two hypotheses' inputs come from
+       differently scaled combiners. At 0 dB SNR and 20 dB interference
+       the whitened hypothesis decoded 198 of 200 format 2 occasions and
+       the rule reported 66 of them correctly.
+     - high
+     - Each metric is compared relative to the sum of |r(i)| of its own
+       inputs (Geranium-PUCCH specification, report selection). The same
+       study reports 197 of 200 with the new rule, and no point of the
+       study is worse than with the bare rule.
+     - mix (four occasions at 20 dB interference, two of which the bare
+       rule would report wrongly); unit benches of the decoder and the
+       selection

@@ -268,8 +268,16 @@ Report selection
 
 Polar: if exactly one hypothesis has crc_ok, it is reported; otherwise the
 lower hypothesis metric wins, the whitened hypothesis on a tie.
-Reed-Muller: the larger hypothesis metric wins, the whitened hypothesis on
-a tie, and crc_ok is reported as 0.
+Reed-Muller: each hypothesis metric H is compared relative to the scale S
+of its own inputs, the sum of |r(i)| over its 32 decoder inputs, which is
+the largest |H[w]| that those inputs allow. The whitened hypothesis wins
+when ``H(whitened) S(unwhitened) >= H(unwhitened) S(whitened)``, so also on
+a tie, unless its own scale is 0 and the other's is not. Otherwise the
+unwhitened one wins. crc_ok is reported as 0. The two hypotheses' inputs
+come from differently scaled combiners, so their bare metrics are not
+comparable. Under strong interference a rule on the bare metrics reported
+the unwhitened hypothesis although only the whitened one had decoded the
+payload (the Reed-Muller choice study of the reference model).
 
 The report carries the occasion's tag, format, the chosen hypothesis
 (rpt_whitened), crc_ok, A, the metric (the polar hypothesis metric, or the

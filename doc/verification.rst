@@ -163,11 +163,15 @@ workload      five design-point occasions back to back (format 3, 4 PRBs,   ever
                                                                             at most 500
 mix           twelve chosen occasions: Reed-Muller A = 3, 7, 9, 11 with E   every report and latency
               from 16 to 72, polar A = 12 to 53 with N = 32, 64, 128, 256   matches, and STATUS[5] is 0
-              and 512 in repetition, puncturing and shortening, both        before the last two occasions
-              formats, channels flat or selective across PRBs, REs with     and 1 after them
-              random gaps, then sixteen of random shape, then one
+              and 512 in repetition, puncturing and shortening, both        before the two occasions with
+              formats, channels flat or selective across PRBs, REs with     the wrong re_last and 1 after
+              random gaps, then sixteen of random shape, then one           them
               occasion without re_last and one with an extra re_last,
-              which must report unchanged
+              which must report unchanged, and last four Reed-Muller
+              occasions at 20 dB interference: two that the scaled
+              hypothesis choice reports whitened where the larger bare
+              metric is unwhitened (the generator checks this), and two
+              that report unwhitened
 lowsnr        three polar occasions at -1 to 0 dB SNR whose list decoding   every report and latency
               moves surviving paths to other slots at 14 to 51 information  matches
               leaves in both hypotheses (from the model's trace)

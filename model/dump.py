@@ -104,6 +104,8 @@ def show(arguments):
     if "decoder" in wanted:
         print_decoder("whitened", result.result_whitened, arguments.trace)
         print_decoder("unwhitened", result.result_unwhitened, arguments.trace)
+        if result.scale_whitened is not None:
+            print("scale whitened %d unwhitened %d" % (result.scale_whitened, result.scale_unwhitened))
     if "report" in wanted:
         for port, value in result.report.ports().items():
             print("%s %s" % (port, hex(value) if port == "rpt_payload" else value))

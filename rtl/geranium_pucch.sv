@@ -416,6 +416,7 @@ module geranium_pucch (
   logic         rm_res_hyp;
   logic         rm_res_crc_ok;
   logic [15:0]  rm_res_metric;
+  logic [12:0]  rm_res_scale;
   logic [52:0]  rm_res_payload;
 
   rm_decoder u_rm (
@@ -434,6 +435,7 @@ module geranium_pucch (
     .rm_res_hyp(rm_res_hyp),
     .rm_res_crc_ok(rm_res_crc_ok),
     .rm_res_metric(rm_res_metric),
+    .rm_res_scale(rm_res_scale),
     .rm_res_payload(rm_res_payload)
   );
 
@@ -456,6 +458,7 @@ module geranium_pucch (
     .rm_res_hyp(rm_res_hyp),
     .rm_res_crc_ok(rm_res_crc_ok),
     .rm_res_metric(rm_res_metric),
+    .rm_res_scale(rm_res_scale),
     .rm_res_payload(rm_res_payload),
     .rpt_valid(rpt_valid),
     .rpt_tag(rpt_tag),

@@ -16,6 +16,7 @@ module report_select (
   input  logic        rm_res_hyp,
   input  logic        rm_res_crc_ok,
   input  logic [15:0] rm_res_metric,
+  input  logic [12:0] rm_res_scale,
   input  logic [52:0] rm_res_payload,
   output logic        rpt_valid,
   output logic [7:0]  rpt_tag,
@@ -126,24 +127,50 @@ module report_select (
 
   assign polar_push = res_valid && res_hyp;
 
-  // reed-muller: the larger metric, reported as metric / 16
+  // reed-muller: each metric against the scale of its own inputs, reported as metric / 16
+  // The unwhitened result is registered first, so that the products start from local registers.
+  // The choice is pushed in the next cycle, well inside the 80 cycles between decode and report.
   logic [15:0] rm_whitened_metric;
+  logic [12:0] rm_whitened_scale;
   logic [52:0] rm_whitened_payload;
+  logic [15:0] rm_unwhitened_metric;
+  logic [12:0] rm_unwhitened_scale;
+  logic [52:0] rm_unwhitened_payload;
+  logic [25:0] rm_whitened_weight;
+  logic [25:0] rm_unwhitened_weight;
+  logic        rm_decide;
   choice_t     rm_choice;
   logic        rm_push;
 
   always_ff @(posedge clk) begin
     if (rm_res_valid && !rm_res_hyp) begin
       rm_whitened_metric <= rm_res_metric;
+      rm_whitened_scale <= rm_res_scale;
       rm_whitened_payload <= rm_res_payload;
+    end
+    if (rm_res_valid && rm_res_hyp) begin
+      rm_unwhitened_metric <= rm_res_metric;
+      rm_unwhitened_scale <= rm_res_scale;
+      rm_unwhitened_payload <= rm_res_payload;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rm_decide <= 1'b0;
+    end else begin
+      rm_decide <= rm_res_valid && rm_res_hyp;
+    end
+  end
+
+  assign rm_whitened_weight = rm_whitened_metric[12:0] * rm_unwhitened_scale;
+  assign rm_unwhitened_weight = rm_unwhitened_metric[12:0] * rm_whitened_scale;
+
   always_comb begin
-    if (rm_res_metric > rm_whitened_metric) begin
+    if (rm_unwhitened_weight > rm_whitened_weight || (rm_whitened_scale == 13'd0 && rm_unwhitened_scale != 13'd0)) begin
       rm_choice.whitened = 1'b0;
-      rm_choice.metric = (rm_res_metric[15:4] > 12'd255) ? 8'd255 : rm_res_metric[11:4];
-      rm_choice.payload = rm_res_payload;
+      rm_choice.metric = (rm_unwhitened_metric[15:4] > 12'd255) ? 8'd255 : rm_unwhitened_metric[11:4];
+      rm_choice.payload = rm_unwhitened_payload;
     end else begin
       rm_choice.whitened = 1'b1;
       rm_choice.metric = (rm_whitened_metric[15:4] > 12'd255) ? 8'd255 : rm_whitened_metric[11:4];
@@ -152,7 +179,7 @@ module report_select (
     rm_choice.crc_ok = 1'b0;
   end
 
-  assign rm_push = rm_res_valid && rm_res_hyp;
+  assign rm_push = rm_decide;
 
   // chosen hypotheses in occasion order, one queue per decoder
   choice_t    polar_queue [2];

@@ -14,6 +14,7 @@ module rm_decoder (
   output logic        rm_res_hyp,
   output logic        rm_res_crc_ok,
   output logic [15:0] rm_res_metric,
+  output logic [12:0] rm_res_scale,
   output logic [52:0] rm_res_payload
 );
 
@@ -126,6 +127,35 @@ module rm_decoder (
   always_ff @(posedge gated_clk) begin
     if (read_delay[2]) begin
       llr_words <= {cr_data, llr_words[511:64]};
+    end
+  end
+
+  // input scale of each hypothesis, the sum of |r(i)|
+  function automatic logic [7:0] magnitude_of(logic [7:0] value);
+    return value[7] ? -value : value;
+  endfunction
+
+  logic [12:0] scale_whitened;
+  logic [12:0] scale_unwhitened;
+  logic [12:0] word_whitened;
+  logic [12:0] word_unwhitened;
+
+  always_comb begin
+    word_whitened = 13'd0;
+    word_unwhitened = 13'd0;
+    for (int row = 0; row < 4; row++) begin
+      word_whitened = word_whitened + 13'(magnitude_of(cr_data[16*row+7 -: 8]));
+      word_unwhitened = word_unwhitened + 13'(magnitude_of(cr_data[16*row+15 -: 8]));
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (rm_start) begin
+      scale_whitened <= 13'd0;
+      scale_unwhitened <= 13'd0;
+    end else if (read_delay[2]) begin
+      scale_whitened <= scale_whitened + word_whitened;
+      scale_unwhitened <= scale_unwhitened + word_unwhitened;
     end
   end
 
@@ -330,6 +360,7 @@ module rm_decoder (
   always_ff @(posedge gated_clk) begin
     if (tag_valid[4] && tag_last[4]) begin
       rm_res_hyp <= tag_hyp[4];
+      rm_res_scale <= tag_hyp[4] ? scale_unwhitened : scale_whitened;
       if (take) begin
         rm_res_metric <= {3'd0, mask_best.magnitude};
         rm_res_payload <= {42'd0, tag_mask[4], mask_best.w, mask_best.negative};

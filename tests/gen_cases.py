@@ -59,6 +59,7 @@ class Occasion:
         self.pc = pc
         self.note = note
         self.report = None
+        self.processed = None
         self.latency = spec_latency(desc.format, desc.polar, desc.log2n)
 
 
@@ -197,7 +198,8 @@ class Case:
         code_maps = {}
         for number, content in self.map_store.items():
             code_maps[number] = content
-        occ.report = model_occasion.run(occ.desc, occ.res, matrices, code_maps)
+        occ.processed = model_occasion.process(occ.desc, occ.res, matrices, code_maps)
+        occ.report = occ.processed.report
         latency = model_occasion.latency(occ.desc)
         if latency != occ.latency:
             raise SystemExit("%s occasion %d: model latency %d, specification %d"
@@ -373,6 +375,59 @@ def run_mix(case):
     case.send_res(extra, pin_last=[20, len(extra.res) - 1])
     case.wait(CH_AHB, CNT_REPORTS, case.reported)
     case.read(STATUS, STATUS_RE_ERROR, STATUS_RE_ERROR)
+
+    # re_error stays set from here on, which changes nothing else
+    case.note("Reed-Muller at 20 dB interference, hypotheses compared by metric over input scale")
+    # shape, SNR, whitened by the specified rule and by the larger metric
+    targets = [
+        (2, 4, 2, 1, 11, 0.0, (True, False)),
+        (3, 1, 4, 1, 9, 0.0, (True, False)),
+        (2, 4, 2, 1, 11, -3.0, (False, False)),
+        (3, 1, 4, 1, 9, -3.0, (False, False)),
+    ]
+    added = []
+    for fmt, n_prb, symbols, dmrs, a, snr_db, wanted in targets:
+        for attempt in range(400):
+            occ = make(case, fmt, n_prb, symbols, a, dmrs=dmrs, snr_db=snr_db, inr_db=20.0,
+                       first_prb=case.rng.randrange(0, 257 - n_prb))
+            trace = detail(case, occ)
+            if rm_choices(trace) == wanted:
+                break
+            case.occasions -= 1
+        else:
+            raise SystemExit("mix: no format %d Reed-Muller occasion at 20 dB interference with whitened flags "
+                             "%d (scaled rule) and %d (larger metric)" % ((fmt,) + wanted))
+        occ.note = rm_choice_note(trace)
+        case.occasion(occ)
+        added.append(occ)
+    check_rm_choices(case, added, scaled=2, unwhitened=1)
+
+
+def rm_choices(trace):
+    """Whitened flags of the specified Reed-Muller rule and of the bare larger-metric rule."""
+    bare = trace.result_whitened[1] >= trace.result_unwhitened[1]
+    return bool(trace.report.whitened), bare
+
+
+def rm_choice_note(trace):
+    chosen, bare = rm_choices(trace)
+    if chosen and not bare:
+        text = "20 dB interference, whitened chosen, the larger metric is unwhitened"
+    elif chosen == bare:
+        text = "20 dB interference, %s chosen by both rules" % ("whitened" if chosen else "unwhitened")
+    else:
+        text = "20 dB interference, unwhitened chosen, the larger metric is whitened"
+    return text + ", H/S whitened %d/%d unwhitened %d/%d" % (
+        trace.result_whitened[1], trace.scale_whitened, trace.result_unwhitened[1], trace.scale_unwhitened)
+
+
+def check_rm_choices(case, occasions, scaled, unwhitened):
+    """Stops unless the recorded reports of these occasions hold enough of both Reed-Muller cases."""
+    choices = [rm_choices(occ.processed) for occ, report in case.reports if occ in occasions]
+    found = (choices.count((True, False)), choices.count((False, False)))
+    if found[0] < scaled or found[1] < unwhitened:
+        raise SystemExit("%s: %d occasions whitened only by the scaled rule and %d unwhitened by both rules, "
+                         "%d and %d needed" % ((case.name,) + found + (scaled, unwhitened)))
 
 
 def parent_changes(result):

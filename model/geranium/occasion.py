@@ -50,6 +50,8 @@ class Occasion:
     image: dict = None
     inputs_whitened: list = None
     inputs_unwhitened: list = None
+    scale_whitened: int = None
+    scale_unwhitened: int = None
     result_whitened: object = None
     result_unwhitened: object = None
     report: Report = None
@@ -70,8 +72,13 @@ def _payload_word(bits):
     return sum(bit << i for i, bit in enumerate(bits))
 
 
-def select(desc, whitened, unwhitened):
-    """Report from the two hypotheses' (payload, crc_ok, metric)."""
+def input_scale(inputs):
+    """Sum of |r(i)| over a Reed-Muller hypothesis' decoder inputs, the largest |H[w]| they allow."""
+    return sum(abs(value) for value in inputs)
+
+
+def select(desc, whitened, unwhitened, scales=None):
+    """Report from the two hypotheses' (payload, crc_ok, metric), and their input scales for Reed-Muller."""
     payload_w, crc_w, metric_w = whitened
     payload_u, crc_u, metric_u = unwhitened
     if desc.polar:
@@ -83,7 +90,10 @@ def select(desc, whitened, unwhitened):
         crc_ok = crc_w if use_whitened else crc_u
         reported = min(metric, 255)
     else:
-        use_whitened = metric_w >= metric_u
+        if scales is None:
+            raise ValueError("Reed-Muller selection needs the input scales of both hypotheses")
+        scale_w, scale_u = scales
+        use_whitened = metric_w * scale_u >= metric_u * scale_w and not (scale_w == 0 and scale_u != 0)
         metric = metric_w if use_whitened else metric_u
         crc_ok = False
         reported = min(metric // 16, 255)
@@ -116,12 +126,16 @@ def process(desc, res, matrices, code_maps, trace=False):
             results.append(polar.decode(inputs, desc.log2n, frozen, pc, desc.a, trace=trace))
         occasion.result_whitened, occasion.result_unwhitened = results
         hypotheses = [(r.payload, r.crc_ok, r.metric) for r in results]
+        scales = None
     else:
         results = [rm.decode(occasion.inputs_whitened, desc.a), rm.decode(occasion.inputs_unwhitened, desc.a)]
         occasion.result_whitened, occasion.result_unwhitened = results
         hypotheses = [(payload, False, metric) for payload, metric in results]
+        occasion.scale_whitened = input_scale(occasion.inputs_whitened)
+        occasion.scale_unwhitened = input_scale(occasion.inputs_unwhitened)
+        scales = (occasion.scale_whitened, occasion.scale_unwhitened)
 
-    occasion.report = select(desc, *hypotheses)
+    occasion.report = select(desc, *hypotheses, scales=scales)
     return occasion
 
 

@@ -5,7 +5,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
-from geranium import occasion, transmit
+from geranium import occasion, rm, transmit
 from geranium.descriptor import Descriptor, MODE_PUNCTURING, MODE_REPETITION, MODE_SHORTENING
 
 CONFIGS = [
@@ -41,12 +41,54 @@ class SelectionTest(unittest.TestCase):
 
     def test_reed_muller(self):
         desc = Descriptor(a=5, format=3, tag=9)
-        report = occasion.select(desc, ([1, 0, 0, 0, 1], False, 400), ([0] * 5, False, 401))
+        w, u = [1, 0, 0, 0, 1], [0] * 5
+        report = occasion.select(desc, (w, False, 400), (u, False, 401), scales=(800, 800))
         self.assertEqual((report.whitened, report.metric, report.payload), (0, 25, 0))
-        report = occasion.select(desc, ([1, 0, 0, 0, 1], False, 4064), ([0] * 5, False, 4064))
+        report = occasion.select(desc, (w, False, 4064), (u, False, 4064), scales=(4064, 4064))
         self.assertEqual((report.whitened, report.metric, report.payload, report.crc_ok), (1, 254, 17, 0))
         self.assertEqual(report.ports()["rpt_format"], 1)
         self.assertEqual(report.ports()["rpt_tag"], 9)
+        report = occasion.select(desc, (w, False, 4096), (u, False, 100), scales=(4096, 4096))
+        self.assertEqual((report.whitened, report.metric), (1, 255))
+        with self.assertRaises(ValueError):
+            occasion.select(desc, (w, False, 400), (u, False, 401))
+
+    def test_reed_muller_scaled_comparison(self):
+        desc = Descriptor(a=11, format=2)
+        w, u = [1] + [0] * 10, [0] * 10 + [1]
+        report = occasion.select(desc, (w, False, 1000), (u, False, 2000), scales=(1100, 4000))
+        self.assertEqual((report.whitened, report.metric, report.payload), (1, 62, 1))
+        report = occasion.select(desc, (w, False, 2000), (u, False, 1000), scales=(4000, 1100))
+        self.assertEqual((report.whitened, report.metric, report.payload), (0, 62, 1 << 10))
+
+    def test_reed_muller_tie(self):
+        desc = Descriptor(a=11, format=2)
+        w, u = [1] + [0] * 10, [0] * 10 + [1]
+        report = occasion.select(desc, (w, False, 600), (u, False, 900), scales=(1200, 1800))
+        self.assertEqual((report.whitened, report.metric, report.payload, report.crc_ok), (1, 37, 1, 0))
+        report = occasion.select(desc, (w, False, 599), (u, False, 900), scales=(1200, 1800))
+        self.assertEqual((report.whitened, report.metric), (0, 56))
+
+    def test_reed_muller_zero_scale(self):
+        desc = Descriptor(a=7, format=2)
+        w, u = [1] + [0] * 6, [0] * 6 + [1]
+        report = occasion.select(desc, (w, False, 0), (u, False, 1500), scales=(0, 2048))
+        self.assertEqual((report.whitened, report.metric, report.payload), (0, 93, 1 << 6))
+        report = occasion.select(desc, (w, False, 0), (u, False, 0), scales=(0, 2048))
+        self.assertEqual((report.whitened, report.metric), (0, 0))
+        report = occasion.select(desc, (w, False, 1500), (u, False, 0), scales=(2048, 0))
+        self.assertEqual((report.whitened, report.metric), (1, 93))
+        report = occasion.select(desc, (w, False, 0), (u, False, 0), scales=(0, 0))
+        self.assertEqual((report.whitened, report.metric), (1, 0))
+
+    def test_scale_bounds_metric(self):
+        rng = random.Random(23)
+        for a in (3, 6, 7, 11):
+            payload = payload_for(rng, a)
+            clean = [-100 if bit else 100 for bit in rm.encode(payload)]
+            self.assertEqual(rm.decode(clean, a), (payload, occasion.input_scale(clean)))
+            noisy = [rng.randint(-128, 127) for _ in range(32)]
+            self.assertLessEqual(rm.decode(noisy, a)[1], occasion.input_scale(noisy))
 
 
 class OccasionTest(unittest.TestCase):

@@ -128,6 +128,7 @@ module ingress_tb;
     .rm_res_hyp(rm_res_hyp),
     .rm_res_crc_ok(1'b0),
     .rm_res_metric(rm_res_metric),
+    .rm_res_scale(13'd0),
     .rm_res_payload(53'd0),
     .rpt_valid(rpt_valid),
     .rpt_tag(rpt_tag),

@@ -17,6 +17,7 @@ module report_select_tb;
   logic        rm_res_hyp = 1'b0;
   logic        rm_res_crc_ok = 1'b0;
   logic [15:0] rm_res_metric = 16'd0;
+  logic [12:0] rm_res_scale = 13'd0;
   logic [52:0] rm_res_payload = 53'd0;
   logic        rpt_valid;
   logic [7:0]  rpt_tag;
@@ -46,6 +47,7 @@ module report_select_tb;
     .rm_res_hyp(rm_res_hyp),
     .rm_res_crc_ok(rm_res_crc_ok),
     .rm_res_metric(rm_res_metric),
+    .rm_res_scale(rm_res_scale),
     .rm_res_payload(rm_res_payload),
     .rpt_valid(rpt_valid),
     .rpt_tag(rpt_tag),
@@ -91,7 +93,7 @@ module report_select_tb;
       if (count != 2) begin
         break;
       end
-      for (int index = 0; index < (item.kind == 0 ? 5 : (item.kind == 3 ? 7 : 4)); index++) begin
+      for (int index = 0; index < (item.kind == 0 ? 5 : (item.kind == 3 ? 7 : (item.kind == 2 ? 5 : 4))); index++) begin
         void'($fscanf(file, "%h", item.field[index]));
       end
       if (item.kind == 3) begin
@@ -148,6 +150,7 @@ module report_select_tb;
         rm_res_crc_ok = 1'(item.field[1]);
         rm_res_metric = 16'(item.field[2]);
         rm_res_payload = 53'(item.field[3]);
+        rm_res_scale = 13'(item.field[4]);
       end
       default: expected.push_back(item);
     endcase
@@ -218,10 +221,10 @@ module report_select_tb;
       drive(item);
       repeat (200) step();
       item.kind = 2;
-      item.field = '{0, 0, 100, 7, 0, 0, 0};
+      item.field = '{0, 0, 100, 7, 900, 0, 0};
       drive(item);
       step();
-      item.field = '{1, 0, 100, 3, 0, 0, 0};
+      item.field = '{1, 0, 50, 3, 450, 0, 0};
       drive(item);
       item.kind = 3;
       item.cycle = admitted + 256;

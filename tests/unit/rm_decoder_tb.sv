@@ -15,6 +15,7 @@ module rm_decoder_tb;
   logic        rm_res_hyp;
   logic        rm_res_crc_ok;
   logic [15:0] rm_res_metric;
+  logic [12:0] rm_res_scale;
   logic [52:0] rm_res_payload;
 
   rm_decoder u_rm (
@@ -33,6 +34,7 @@ module rm_decoder_tb;
     .rm_res_hyp(rm_res_hyp),
     .rm_res_crc_ok(rm_res_crc_ok),
     .rm_res_metric(rm_res_metric),
+    .rm_res_scale(rm_res_scale),
     .rm_res_payload(rm_res_payload)
   );
 
@@ -62,6 +64,7 @@ module rm_decoder_tb;
   int releases [$];
   int release_cycles [$];
   logic [70:0] results [$];
+  logic [12:0] scales [$];
   int result_cycles [$];
   int errors = 0;
 
@@ -80,6 +83,7 @@ module rm_decoder_tb;
       end
       if (rm_res_valid) begin
         results.push_back({rm_res_hyp, rm_res_crc_ok, rm_res_metric, rm_res_payload});
+        scales.push_back(rm_res_scale);
         result_cycles.push_back(cycle);
       end
     end
@@ -110,6 +114,7 @@ module rm_decoder_tb;
     releases.delete();
     release_cycles.delete();
     results.delete();
+    scales.delete();
     result_cycles.delete();
     @(negedge clk);
     rm_start = 1'b1;
@@ -152,6 +157,10 @@ module rm_decoder_tb;
       payload = 53'(vectors[11 + 13 * index + 2 * hyp]);
       if (results[hyp][70] != 1'(hyp) || results[hyp][69] != 1'b0) begin
         fail($sformatf("case %0d: result %0d has hyp %0d crc_ok %0d", index, hyp, results[hyp][70], results[hyp][69]));
+      end
+      if (scales[hyp] != 13'(vectors[10 + 13 * index + 2 * hyp] >> 32)) begin
+        fail($sformatf("case %0d hyp %0d: scale %0d, expected %0d", index, hyp, scales[hyp],
+                       13'(vectors[10 + 13 * index + 2 * hyp] >> 32)));
       end
       if (results[hyp][68:53] != metric || results[hyp][52:0] != payload) begin
         fail($sformatf("case %0d A %0d hyp %0d: metric %0d payload %h, expected %0d %h", index, header[5:0], hyp,

@@ -3,7 +3,8 @@
 
 Each case is 13 words of 64 bits: a header (bit 8 buffer, bits 5:0 A), the
 eight channel LLR words of positions 0 to 31, and metric and payload of the
-whitened and then the unwhitened hypothesis.
+whitened and then the unwhitened hypothesis. The metric word carries the
+hypothesis' input scale, the sum of |r(i)|, in bits 44:32.
 """
 import argparse
 import pathlib
@@ -30,6 +31,7 @@ def llr_sets(rng, a):
     yield clean, [-value for value in clean]
     yield [0] * 32, [0] * 32
     yield [5] * 32, [-5] * 32
+    yield [-128] * 32, [127] * 32
     for noise in (20, 60, 120):
         amplitude = rng.choice((16, 40, 90))
         yield ([clip((amplitude if bit == 0 else -amplitude) + rng.randint(-noise, noise)) for bit in code],
@@ -64,7 +66,7 @@ def main():
                 words.append(value)
             for llrs in (whitened, unwhitened):
                 payload, metric = rm.decode(llrs, a)
-                words.append(metric)
+                words.append(metric | sum(abs(value) for value in llrs) << 32)
                 words.append(word(payload))
             cases += 1
     if args.corrupt:

@@ -64,8 +64,9 @@ IR drop                         1.07%        1.15%
 ==============================  ===========  ===========
 
 The r5 figures of slew and V1.S.3 come from ``signoff run --only
-clocks,drc`` on the r5 layout (139 windows, then 139 others with
-``--seed 2``), and the rest from run r6. The drop rose by 0.08 points with
+clocks,drc`` on the r5 layout (139 windows, then three more samples of 139
+with ``--seed 2``, ``3`` and ``4``, all without a judged marker), and the
+rest from run r6. The drop rose by 0.08 points with
 the grid cuts that were taken out, and stays well inside 3%.
 
 Next: the whole sign-off from a clean checkout, run r6.

@@ -11,3 +11,5 @@ r5,2026-12-23,3ba28df,clock tree and repair,0.018,0.000,0.015,-,-,-,-,r5_clock_a
 r5,2026-12-23,3ba28df,global route,0.022,0.000,0.013,0,-,-,-,r5_clock_and_v1.rst
 r5,2026-12-23,3ba28df,final (flow timing),0.033,0.000,0.012,0,0,170422,26039,r5_clock_and_v1.rst
 r6,2026-12-23,3ba28df,whole sign-off (make signoff),0.041,0.000,0.012,0,0,170422,25804,r6_clean_signoff.rst
+r7,2026-12-23,b97a8da,final (flow timing),-0.010,-0.010,0.011,0,0,171250,26188,r7_rm_rule.rst
+r7,2026-12-23,b97a8da,whole sign-off (make signoff),0.044,0.000,0.011,0,0,171250,25953,r7_rm_rule.rst

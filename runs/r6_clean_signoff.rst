@@ -32,7 +32,7 @@ mutants                     26 of 30, 16 of 20 control
 report latency              3,432 cycles largest
 ==========================  ===========================================
 
-The clone had no ``../shared``, so the lock check was not applicable in
+The clone had no lock beside it, so the lock check was not applicable in
 this run; ``signoff run ... --only lock`` in the working checkout passed
 (2 of 2 items). The DRC deck ran on a sample of 139 of the die's 693
 windows, as in every whole run; the r5 layout, byte-identical to this one,

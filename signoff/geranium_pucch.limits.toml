@@ -93,3 +93,7 @@ max = 500
 [[goal]]
 figure = "bench_max_report_latency_cycles"
 max = 3500
+
+[[goal]]
+figure = "die_area_um2"
+max = 68440

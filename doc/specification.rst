@@ -66,9 +66,13 @@ length 47 (steps of 24). The unit vector of phase p is
 
 ``S(p) = round(1024 sin(2 pi p / 2256))``, ``C(p) = S(p + 564)``
 
-rounded to nearest, ties away from zero. The hardware stores the quarter
-wave, S(0) to S(564), and folds the other quadrants by symmetry. The
-generator is a phase accumulator modulo 2,256.
+rounded to nearest, ties away from zero. Every DMRS phase is even, because
+the steps 24, 188 and 282 are even. The DMRS reference therefore uses a sine
+table of the 283 even entries of the quarter wave, S(0), S(2) up to S(564),
+and folds the other quadrants by symmetry. The generator is a phase
+accumulator that counts in units of two points, modulo 1,128 units. The
+transform twiddles need odd phases and come from a 48-entry table of their
+own.
 
 Channel estimation
 ------------------

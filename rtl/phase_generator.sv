@@ -10,26 +10,28 @@ module phase_generator (
   output logic signed [11:0] reference_imag
 );
 
-  localparam logic [11:0] CIRCLE = 12'd2256;
-  localparam logic [11:0] QUARTER = 12'd564;
+  // Phases are held in units of two points of the 2,256-point circle, because every DMRS phase is
+  // even. The sine table then holds only the even entries, and no phase register has a constant low bit.
+  localparam logic [10:0] CIRCLE = 11'd1128;
+  localparam logic [10:0] QUARTER = 11'd282;
 
-  function automatic logic [11:0] wrap_add(input logic [11:0] left, input logic [11:0] right);
-    logic [12:0] sum;
-    sum = 13'(left) + 13'(right);
-    wrap_add = (sum >= 13'(CIRCLE)) ? 12'(sum - 13'(CIRCLE)) : sum[11:0];
+  function automatic logic [10:0] wrap_add(input logic [10:0] left, input logic [10:0] right);
+    logic [11:0] sum;
+    sum = 12'(left) + 12'(right);
+    wrap_add = (sum >= 12'(CIRCLE)) ? 11'(sum - 12'(CIRCLE)) : sum[10:0];
   endfunction
 
-  function automatic logic [11:0] wrap_sub(input logic [11:0] left, input logic [11:0] right);
+  function automatic logic [10:0] wrap_sub(input logic [10:0] left, input logic [10:0] right);
     wrap_sub = (left >= right) ? left - right : left + CIRCLE - right;
   endfunction
 
-  // 282 phi' for the codes -3, -1, 1, 3
-  function automatic logic [11:0] pattern_phase(input logic [1:0] code);
+  // 141 phi' for the codes -3, -1, 1, 3
+  function automatic logic [10:0] pattern_phase(input logic [1:0] code);
     case (code)
-      2'd0: pattern_phase = 12'd1410;
-      2'd1: pattern_phase = 12'd1974;
-      2'd2: pattern_phase = 12'd282;
-      default: pattern_phase = 12'd846;
+      2'd0: pattern_phase = 11'd705;
+      2'd1: pattern_phase = 11'd987;
+      2'd2: pattern_phase = 11'd141;
+      default: pattern_phase = 11'd423;
     endcase
   endfunction
 
@@ -45,19 +47,19 @@ module phase_generator (
   // sequence state of the next subcarrier
   logic mode_zadoff_chu;
   logic [43:0] codes;
-  logic [11:0] sequence_phase;
-  logic [11:0] shift_phase;
-  logic [11:0] shift_step;
-  logic [11:0] root_step;
-  logic [11:0] root_decrement;
+  logic [10:0] sequence_phase;
+  logic [10:0] shift_phase;
+  logic [10:0] shift_step;
+  logic [10:0] root_step;
+  logic [10:0] root_decrement;
   logic [5:0] root_index;
-  logic [12:0] root_product;
-  logic [11:0] load_root_step;
-  logic [11:0] load_shift_step;
+  logic [11:0] root_product;
+  logic [10:0] load_root_step;
+  logic [10:0] load_shift_step;
 
-  assign root_product = 13'(root) * 13'd48;
-  assign load_root_step = (root_product >= 13'(CIRCLE)) ? 12'(root_product - 13'(CIRCLE)) : root_product[11:0];
-  assign load_shift_step = 12'(cyclic_shift) * 12'd188;
+  assign root_product = 12'(root) * 12'd24;
+  assign load_root_step = (root_product >= 12'(CIRCLE)) ? 11'(root_product - 12'(CIRCLE)) : root_product[10:0];
+  assign load_shift_step = 11'(cyclic_shift) * 11'd94;
 
   always_ff @(posedge clk) begin
     if (load) begin
@@ -69,7 +71,7 @@ module phase_generator (
       root_decrement <= wrap_add(load_root_step, load_root_step);
       root_index <= 6'd1;
       if (zadoff_chu) begin
-        sequence_phase <= wrap_sub(12'd0, load_root_step);
+        sequence_phase <= wrap_sub(11'd0, load_root_step);
       end else begin
         sequence_phase <= pattern_phase(pattern[3:2]);
       end
@@ -91,10 +93,10 @@ module phase_generator (
   end
 
   // phase, quadrant fold and table lookup, one register each
-  logic [11:0] phase;
+  logic [10:0] phase;
   logic [1:0] quadrant;
-  logic [9:0] sine_index;
-  logic [9:0] cosine_index;
+  logic [8:0] sine_index;
+  logic [8:0] cosine_index;
   logic [1:0] lookup_quadrant;
   logic [10:0] sine_value;
   logic [10:0] cosine_value;
@@ -118,8 +120,8 @@ module phase_generator (
   end
 
   always_ff @(posedge clk) begin
-    sine_index <= 10'(phase - 12'(quadrant) * QUARTER);
-    cosine_index <= 10'(QUARTER - (phase - 12'(quadrant) * QUARTER));
+    sine_index <= 9'(phase - 11'(quadrant) * QUARTER);
+    cosine_index <= 9'(QUARTER - (phase - 11'(quadrant) * QUARTER));
     lookup_quadrant <= quadrant;
   end
 

@@ -278,45 +278,176 @@ specification leaves open are accepted either way and are named above. The
 run with the scan ports, the gate-level runs and the coverage and mutant
 checks are part of sign-off and not of this script.
 
-Some changes of the sign-off's mutant check cannot reach a port under any
-stimulus that the interface specification allows. They were found by reading
-the RTL and are listed so that their survival is not taken for a gap in the
-bench.
+Surviving mutants
+-----------------
 
-=====================================  ==========================================================
-Change                                 Why no port shows it
-=====================================  ==========================================================
-bit 1 of the sequencer's ``word``      The word only stays at its value between an even leaf and
-set while it steps from one leaf to    the next one, and is cleared before every node operation.
-the next                               During leaf operations it only selects the partial-sum
-                                       group, which is captured again before a node reads it.
-``u_pllr1`` enabled in every cycle     The decoder takes read data only in the cycle after a
-                                       read, so the extra reads reach no register that is used.
-``node16`` loaded at every             Each size-16 node rewrites both halves of ``node16``
-``op_low``                             before a size-8 node or a leaf reads it, and the memory
-                                       stage operations that also load it all come earlier.
-clock gate of ``g_weights[10]``        In each PRB job the HW sums come before the G sums, so the
-enabled for every kind of sum          extra load by the HW sum of PRB 2 is replaced by its G sum
-                                       before a data RE of that PRB is combined.
-``matrix_target`` taken in idle        ``mx_ready`` is low in the first MATRIX_LOW cycle, and a
-MATRIX_LOW cycles instead of at the    legal stream cannot change ``target`` between that idle
-low beat                               cycle and the low beat, except where hresetn empties the
-                                       queue in that very cycle.
-code-map acknowledge toggled when      STATUS[4] falls one ``clk`` cycle early, or three while the
-the request is taken                   decoder reads the maps. The word is copied when the
-                                       request is taken, so no later staging write can change it,
-                                       and the interface gives no cycle for the fall.
-an odd sine table entry changed        Every DMRS phase is even, because the steps 188, 282 and
-(for example entry 539)                24 and the quarter wave of 564 points are even, so odd
-                                       entries are never addressed.
-=====================================  ==========================================================
+Eight mutants of the sign-off's mutant check survived every bench run in
+run r7: numbers 11, 22, 24, 27, 99, 100, 102 and 109 of its draw. Mutant 22
+changed an odd entry of the sine table, which no DMRS phase addresses
+because the phase steps 188, 282 and 24 and the quarter wave of 564 points
+are even. The table holds only the addressed entries once it is rebuilt, and
+that change then has no counterpart.
 
-A change to bit 15 of the hypothesis offset needs an offset of 32,768 or
-more, an average penalty above 64 at each of the 512 leaves. The channel LLR
-memory holds at most 93 in magnitude at N = 512 with E = 1,152. A random
-search over the signs of decoder inputs of that magnitude reached a
-hypothesis metric of 8,295, and no run reaches that offset. Whether any
-input can is not settled.
+``tests/survivors/run.sh`` treats the other seven. Each mutant is made again
+by a patch to a copy of the RTL (``tests/survivors/NN.patch``) that makes
+the same change as the sign-off's mutated netlist. The condition on which the
+mutant stays invisible is then proved, or watched in simulation by a checker
+that is bound into the RTL module (``tests/survivors/checks.sv``), or both.
+The checkers run in the team's simulator over the twelve bench runs and 71
+cases of the polar decoder's unit testbench (the 64 random cases of
+``tests/unit/polar_vectors.py`` and the 7 directed cases below). The proofs
+run from reset with free inputs, and they are unbounded (property-directed
+reachability). Every check is also run once on a patch that breaks its
+condition (``tests/survivors/NN-broken.patch``), and must then fail. None of
+the seven needs a change to the RTL or to the bench.
+
+=======  ==================================  ================================  ===================================
+Mutant   Change                              Shown by                          Result
+=======  ==================================  ================================  ===================================
+11       bit 1 of the sequencer's ``word``   proof on the sequencer and a      proved; 106,009 of 231,315
+         set from an even leaf to the next   mutated copy, and the same        simulated cycles hold another
+                                             comparison in simulation          word, and none of them is read
+24       code-map acknowledge toggled when   derivation, and checks on the     the word is written at most
+         the request is taken                original and on the mutant        1 cycle after the take in 450
+                                                                               writes, and no hclk edge of the
+                                                                               mutant samples STATUS[4] low
+                                                                               before the write
+27       ``u_pllr1`` enabled in every cycle  proof on the sequencer, and a     proved; all 20,392 operands taken
+                                             check in simulation               straight from the memory follow
+                                                                               a read
+99       bit 15 of the hypothesis offset     bound below, proof of the bound   the offset never exceeds 32,512;
+         stuck at 0                          of one size-2 node, directed      9,344 is the largest reached
+                                             decoder cases
+100      clock gate of ``g_weights[10]``     check in simulation               79,712 reads of G weights, each
+         enabled for every kind of sum                                         after a G sum replaced the 1,420
+                                                                               sums of another kind
+102      ``matrix_target`` taken in idle     check in simulation               the mutant's target equals the
+         MATRIX_LOW cycles instead of at                                       original at all 322 matrix writes
+         the low beat
+109      upper half of ``node16`` loaded at  proof on the sequencer, and a     proved; 15,632 extra loads are
+         every ``op_high``                   check in simulation               replaced before any of the 9,520
+                                                                               reads
+=======  ==================================  ================================  ===================================
+
+The figures are those printed by ``tests/survivors/run.sh`` on the RTL of
+run r7. For 11, 27 and 109 the proof, together with the reads of the decoder
+named below, shows that the mutant leaves every port unchanged, and for 99
+the bound does. For 100 and 102 the condition is checked over the bench's
+runs only. Mutant 24 changes a port, but only within what the interface
+specification allows. All seven stay listed as survivors, because the
+sign-off's own proof of each ended undecided.
+
+Sequencer mutants. The polar decoder reads the sequencer's ``word`` only
+through ``read_address`` while ``read_valid`` is high (the address of the
+path LLR memories), ``op_word`` at an ``op_high`` of levels 5 to 8 (the write
+address of a memory node), and the bits of ``ahead_word`` that select the
+partial-sum group of the level in ``ahead_level`` (one bit at level 5, four
+at level 8). ``tests/survivors/sequencer_proof.sv`` runs the sequencer
+and a copy with mutant 11 on the same inputs, with log2 N from 5 to 9 at
+every start, and proves that every other output agrees and these three agree
+where they are read. The same file proves two properties of the sequencer
+alone. For mutant 27, ``source_kind[0]`` is high only in the cycle after a
+read. The decoder takes read data from ``u_pllr1`` only in the cycle after a
+read (into ``first_word`` and ``second_upper``) or under ``source_kind[0]``
+(straight into the operands), so the extra reads reach no register. For
+mutant 109, every ``op_high`` of another level is followed by an ``op_high``
+of level 4 before the next size-8 node reads ``node16`` under
+``source_kind[2]``. Note that the mutant loads the upper half of ``node16``
+at every ``op_high``, not at ``op_low``. The list of reads was taken from the
+RTL of ``polar_decoder`` and is not itself proved.
+
+Code-map acknowledge (24). The staged word, its map and word number are
+copied when the request is taken, and a new request is taken only after
+``cm_valid`` falls, so neither a later staging write nor a later CMAP_WRITE
+can change or overtake the transfer. The only difference is when STATUS[4]
+falls. The acknowledge passes two ``hclk`` flops, so the first ``hclk`` edge
+that samples STATUS[4] low, for a read or for the ERROR check of a CMAP
+write, comes at least two ``hclk`` periods after the take, 5 ns or 4 ``clk``
+cycles at the clock rates of the interface specification. The decoder's map reads hold ``cm_ready`` low for at most two
+cycles, so the word is written at most 3 cycles after the take. Every sample
+that sees STATUS[4] low therefore still follows the write, as the interface
+specification requires, and the fall only moves by up to 3 ``clk`` cycles,
+which the asynchronous crossing leaves open. A CMAP write in that window can
+get OKAY where the original gives ERROR, so the mutant is not equal to the
+original at the ports, but no behaviour that the specification forbids
+results. The check on the original fails when a word is written more than 3
+cycles after its take, and the check on the mutant fails when an ``hclk``
+edge samples STATUS[4] low while the word is unwritten. No run took a
+request while the decoder read the maps, so the 3-cycle case is derived and
+not simulated.
+
+G weights (100). The check keeps, for each of the 16 weight entries, whether
+the last sum that the mutated gate would load into it was a G sum, and fails
+when a data RE reads an entry for which it was not. It covers all 16 gates,
+not only entry 10, because the argument is the same: in each PRB job the HW
+sums come before the G sums.
+
+Matrix target (102). The check keeps the mutant's register beside the
+original one. At a matrix write they must agree, except when the queue is
+empty and no descriptor leaves, because ``head_written`` and
+``next_written`` then take neither value into account. That exception covers
+an hresetn that empties the queue in the cycle of the low beat, which no run
+reaches. In every run the two registers agreed at every write.
+
+Hypothesis offset (99). At every leaf, a path's metric plus the offset is at
+most the sum of the penalties that the path has taken, because a metric
+saturates at 255 only downwards and normalisation moves 128 from every
+active metric to the offset. The offset is therefore at most the penalty sum
+of any active path. The leaves come in pairs under the size-2 nodes. For a
+node with LLRs a and b, the left leaf costs ``min(|a|, |b|)`` when its bit
+disagrees with the sign of ``F(a, b)``. G then adds two LLRs of opposite
+sign, so its magnitude is ``max(|a|, |b|) - min(|a|, |b|)``, and both leaves
+together cost at most ``max(|a|, |b|)``, which is 127 or less. Otherwise the
+left leaf costs nothing and the right one at most 127. A path thus takes at
+most 127 at each of the N/2 size-2 nodes, so the offset is at most
+127 x 256 = 32,512 at N = 512, and bit 15 (32,768) is never set. This holds
+for every code map and every channel LLR. ``tests/survivors/pair_proof.sv``
+proves the bound of 127 on the RTL's own arithmetic for every pair of 8-bit
+LLRs and both bits of each leaf.
+
+The directed decoder cases of ``tests/survivors/offset_vectors.py`` all use
+A = 12, which leaves the most frozen leaves.
+
+=============================================  ===========  ==================
+Channel LLRs                                   N            Largest offset
+=============================================  ===========  ==================
+word with all frozen and PC bits 1, at 127     32 to 512    128
+and at 93
+random signs at 64 and at 127                  512          6,144 and 5,248
+random search for the largest offset in the    512          9,088 and 9,344
+reference model, 3,000 steps from each of
+two starts
+=============================================  ===========  ==================
+
+A magnitude of 127 is the largest that a channel LLR word holds, and 93 the
+largest that the front end writes at N = 512 with E = 1,152. The word with
+its frozen bits against their values reaches hypothesis metrics of only 254
+and 220, because the G sums of such large LLRs saturate at 127 and lose most
+of the penalty that they would carry. The RTL
+reports the same results as the reference model in all seven cases, and its
+largest offset over all runs and cases is 9,344. Mutant 99 stays listed.
+
+``tests/survivors/run.sh`` takes the simulator command from ``SIM_RUN``, or
+from ``tools/`` when it is not set, builds in ``build/survivors/``, and runs
+in about two minutes. It prints one PASS or FAIL line for each check, proof,
+directed result and bad input, and exits non-zero if any failed. A patch
+that no longer applies, a proof that does not end in PASS, a missing
+checker line or a check whose condition was never exercised counts as a
+failure.
+
+==========================  =====================================================  ================================
+Bad input                   Change                                                 Fails
+==========================  =====================================================  ================================
+``11-broken.patch``         the sequencer presents level 8 during leaf steps       sequencer proof and simulation
+``24-broken.patch``         ``cm_ready`` also waits for the end of decoding        check on the original and, with
+                                                                                   ``24.patch``, on the mutant
+``27-broken.patch``         the sequencer reads only the first word of a node      sequencer proof and simulation
+``99-broken.patch``         the offset starts at 32,768                            simulation
+``99-pair-broken.patch``    G of opposite signs adds the magnitudes                proof of the size-2 node bound
+``100-broken.patch``        data REs of a PRB leave while its job runs             simulation
+``102-broken.patch``        ``mx_ready`` may rise in the first MATRIX_LOW cycle    simulation
+``109-broken.patch``        level 4 ends after its low half                        sequencer proof and simulation
+==========================  =====================================================  ================================
 
 Checks of the final layout
 --------------------------

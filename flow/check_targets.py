@@ -51,12 +51,21 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_outline(report, facts, summary):
+def check_outline(report, facts, summary, frozen):
     core = box(facts["core"][0][0])
+    die = box(facts["die"][0][0])
     width, height = core[2] - core[0], core[3] - core[1]
-    ratio = width / height
-    report.item("aspect", abs(ratio - floorplan.ASPECT) <= TOLERANCE * floorplan.ASPECT,
-                f"core {width:.2f} x {height:.2f} um, west-east {ratio:.3f} times north-south")
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    core_size = frozen["core"]
+    die_size = [core_size[0] + 2 * floorplan.MARGIN_X, core_size[1] + 2 * floorplan.MARGIN_Y]
+    report.item("core", abs(width - core_size[0]) < 0.001 and abs(height - core_size[1]) < 0.001,
+                f"core {width:.3f} x {height:.3f} um, frozen {core_size[0]:.3f} x {core_size[1]:.3f} um")
+    report.item("die", abs(die_width - die_size[0]) < 0.001 and abs(die_height - die_size[1]) < 0.001,
+                f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.0f} um2), "
+                f"frozen {die_size[0]:.3f} x {die_size[1]:.3f} um")
+    ratio = die_width / die_height
+    report.item("aspect", f"{ratio:.3f}" == f"{floorplan.ASPECT:.3f}",
+                f"die west-east {ratio:.4f} times north-south, target {floorplan.ASPECT:.3f}")
     start = summary["utilization"]
     report.item("utilization", start <= floorplan.UTILIZATION + TOLERANCE,
                 f"{100 * start:.1f}% of the core at the floorplan (cells {summary['cell_area']:.0f} um2, "
@@ -246,6 +255,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("facts")
     parser.add_argument("--summary", required=True, help="floorplan summary (JSON)")
+    parser.add_argument("--outline", default="flow/outline.json", help="frozen outline (JSON)")
     parser.add_argument("--settings", default="flow/common.tcl")
     parser.add_argument("--def", dest="def_file", help="routed DEF, for the signal layers")
     args = parser.parse_args()
@@ -253,7 +263,8 @@ def main():
     try:
         facts = read_facts(args.facts)
         summary = json.loads(pathlib.Path(args.summary).read_text())
-        core = check_outline(report, facts, summary)
+        frozen = json.loads(pathlib.Path(args.outline).read_text())
+        core = check_outline(report, facts, summary, frozen)
         placed = check_macros(report, facts)
         if placed:
             check_keep_outs(report, facts, placed)

@@ -14,7 +14,11 @@ UTILIZATION = 0.53
 ASPECT = 1.6  # west-east over north-south
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
-CORE_MARGIN = 40 * SITE_WIDTH  # 2.16, also 8 rows
+# margins around the core
+# The die, which the integrator sees, is the one kept at the aspect ratio: 64 sites west and east
+# against 8 rows north and south make the frozen 324.0 x 202.5 um core a 330.912 x 206.82 um die.
+MARGIN_X = 64 * SITE_WIDTH
+MARGIN_Y = 8 * ROW_HEIGHT
 
 # keep-outs
 HALO = 4 * 0.54  # non-pin sides, two halos form the channel between stacked macros
@@ -142,7 +146,7 @@ def port_sides(ports):
 
 def pin_keep_out(macro):
     """Partial keep-out in front of the pins, beyond the halo (die coordinates)."""
-    x0, y0 = macro["x"] + CORE_MARGIN, macro["y"] + CORE_MARGIN
+    x0, y0 = macro["x"] + MARGIN_X, macro["y"] + MARGIN_Y
     x1, y1 = x0 + macro["width"], y0 + macro["height"]
     depth = pin_halo(macro)
     if macro["pin_side"] == "right":
@@ -152,24 +156,24 @@ def pin_keep_out(macro):
 
 def tcl(result, sides):
     width, height = result["core"]
-    die = [0, 0, width + 2 * CORE_MARGIN, height + 2 * CORE_MARGIN]
-    core = [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height]
+    die = [0, 0, width + 2 * MARGIN_X, height + 2 * MARGIN_Y]
+    core = [MARGIN_X, MARGIN_Y, MARGIN_X + width, MARGIN_Y + height]
     lines = [
-        f"# core {width} x {height} um, {100 * result['utilization']:.1f}% of it cells and macros",
+        f"# die {die[2]:.3f} x {die[3]:.3f} um, core {width} x {height} um, {100 * result['utilization']:.1f}% of it cells and macros",
         f"initialize_floorplan -site asap7sc7p5t -die_area {{{' '.join(f'{v:.3f}' for v in die)}}}"
         f" -core_area {{{' '.join(f'{v:.3f}' for v in core)}}}",
         "source $platform/openRoad/make_tracks.tcl",
         "",
     ]
     for role, macro in sorted(result["macros"].items()):
-        x, y = macro["x"] + CORE_MARGIN, macro["y"] + CORE_MARGIN
+        x, y = macro["x"] + MARGIN_X, macro["y"] + MARGIN_Y
         lines.append(f"place_macro -macro_name {{{macro['name']}}} -location {{{x:.3f} {y:.3f}}} -orientation {macro['orientation']}")
     lines.append("")
     # the halo itself is cut out of the rows by the tap stage
     lines.append(f"set macro_halo {HALO:.3f}")
     for role, macro in sorted(result["macros"].items()):
         box = pin_keep_out(macro)
-        box = [max(CORE_MARGIN, box[0]), max(CORE_MARGIN, box[1]), min(core[2], box[2]), min(core[3], box[3])]
+        box = [max(MARGIN_X, box[0]), max(MARGIN_Y, box[1]), min(core[2], box[2]), min(core[3], box[3])]
         lines.append(f"create_blockage -region {{{' '.join(f'{v:.3f}' for v in box)}}} -max_density {PIN_DENSITY}")
     lines.append("")
     for side, ports in sides.items():
@@ -215,7 +219,8 @@ def main():
     with open(args.tcl, "w") as stream:
         stream.write(tcl(result, sides))
     summary = dict(result, pin_halos={role: pin_halo(macro) for role, macro in result["macros"].items()},
-                   halo=HALO, core_margin=CORE_MARGIN, sides={side: len(ports) for side, ports in sides.items()})
+                   halo=HALO, margins=[MARGIN_X, MARGIN_Y],
+                   die=[result["core"][0] + 2 * MARGIN_X, result["core"][1] + 2 * MARGIN_Y], sides={side: len(ports) for side, ports in sides.items()})
     with open(args.summary, "w") as stream:
         json.dump(summary, stream, indent=1)
 

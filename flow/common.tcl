@@ -49,7 +49,10 @@ proc read_views {{corners {slow}}} {
 
 # the flow times scan and functional paths together
 # Scan shift enable and test mode stay free here, unlike in either sign-off mode, so that hold is
-# repaired on the shift paths too. The scan ports get the functional budget of their clock.
+# repaired on the shift paths too. The scan ports count from the mean clock arrival, as in sign-off,
+# because against the ideal clock the whole insertion delay looks like a hold miss at each scan
+# input. Their maximum budget keeps the shift mode's share of the period (2.0 of 10 ns), applied to
+# the functional period at which the flow times them.
 proc read_constraints {} {
   global platform
   read_sdc $::env(SDC_FUNC)
@@ -61,14 +64,16 @@ proc read_constraints {} {
       scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
     set core_out [get_ports -quiet {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
       scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-    set_input_delay -clock clk -max 450 $core_in
-    set_input_delay -clock clk -min 0 $core_in
-    set_output_delay -clock clk -max 450 $core_out
-    set_output_delay -clock clk -min 0 $core_out
-    set_input_delay -clock hclk -max 1100 [get_ports {scan_in[15]}]
-    set_input_delay -clock hclk -min 0 [get_ports {scan_in[15]}]
-    set_output_delay -clock hclk -max 1100 [get_ports {scan_out[15]}]
-    set_output_delay -clock hclk -min 0 [get_ports {scan_out[15]}]
+    set core [at_mean_arrival clk]
+    set ahb [at_mean_arrival hclk]
+    set_input_delay {*}$core -max 250 $core_in
+    set_input_delay {*}$core -min 0 $core_in
+    set_output_delay {*}$core -max 250 $core_out
+    set_output_delay {*}$core -min 0 $core_out
+    set_input_delay {*}$ahb -max 500 [get_ports {scan_in[15]}]
+    set_input_delay {*}$ahb -min 0 [get_ports {scan_in[15]}]
+    set_output_delay {*}$ahb -max 500 [get_ports {scan_out[15]}]
+    set_output_delay {*}$ahb -min 0 [get_ports {scan_out[15]}]
     set_load 10 [get_ports scan_out*]
   }
   source $platform/setRC.tcl

@@ -73,4 +73,18 @@ set_output_delay {*}$ahb -min 0 $ahb_outputs
 # Each reset pin enters a two-flop synchronizer in both domains, so it is bounded like a crossing
 # and gets no budget of either clock.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports rst_n]
+set ahb_reset_synchronizers [get_pins {u_ahb_reset.stage1*/D u_desc_fifo.u_ahb_reset_sync.stage1*/D
+  u_cmap_link.u_ahb_reset_sync.stage1*/D}]
+set_false_path -hold -from [get_ports hresetn] -to $ahb_reset_synchronizers
+
+# AHB-Lite releases HRESETn synchronously to HCLK, and the address-phase registers take the pin as
+# their synchronous reset, so their hold is checked as for an AHB input of minimum 0 at the mean
+# arrival. An input delay can't say this, because the timer would count its 1.1 ns into the
+# crossing bound of the core domain's synchronizers. The bound above is tighter than the AHB
+# budget there. The flow loads its slow and fast corners together, and hold binds at the fast one.
+if {[catch {mean_clock_arrival hclk} ahb_mean]} {
+  set ahb_mean [mean_clock_arrival hclk fast]
+}
+set address_phase [get_pins {u_regs.active*/D u_regs.ready*/D u_regs.response*/D}]
+set_min_delay [expr {-$ahb_mean}] -from [get_ports hresetn] -to $address_phase

@@ -20,10 +20,3 @@ check_placement -verbose
 save_stage 6_final
 write_def $results/6_final.def
 write_verilog $results/6_final.v
-
-# routed timing at both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/6_final.spef
-read_spef $results/6_final.spef
-report_stage 6_final
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.electrical.rpt

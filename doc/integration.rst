@@ -37,15 +37,76 @@ is recommended, so that one carrier can be recovered without stopping the
 others. ``test_mode`` and ``scan_en`` must be tied to 0 in functional
 operation.
 
+Outline and pins
+----------------
+
+The block is a rectangle of 330.912 x 206.82 um with its long side west to
+east, exactly 1.6 times its north-south side. The core of 324.0 x 202.5 um
+(6,000 sites of 0.054 um by 750 rows of 0.27 um) is frozen. The margin
+around it is 64 sites (3.456 um) on the west and east edges and 8 rows
+(2.16 um) on the north and south edges, so the die keeps the core's aspect
+ratio.
+
+=======================================  ======  =====
+Ports                                    Edge    Layer
+=======================================  ======  =====
+``clk``, ``rst_n``, ``re_*``, ``mx_*``   west    M4
+``rpt_*``                                east    M4
+``hclk``, ``hresetn``, AHB-Lite          north   M5
+``scan_en``, ``test_mode``, scan chains  south   M5
+=======================================  ======  =====
+
+Every signal pin touches its edge. The pin placer sets the order along each
+edge, so the LEF of the final layout is the reference for positions. In the
+views of run r7 (on its 328.32 um wide die) the pins stood as follows,
+measured from the south-west corner:
+
+======  =======================================================================
+Edge    Order (run r7)
+======  =======================================================================
+west    ``rst_n`` at 56 um, the RE stream from 64 to 86 um with ``mx_prb``,
+        ``mx_valid``, ``mx_ready`` and ``mx_last`` among the ``re_data`` bits,
+        ``clk`` at 95 um, ``mx_data`` from 110 to 176 um
+east    ``rpt_payload`` and ``rpt_metric`` from 5 to 23 um, ``rpt_whitened``
+        and ``rpt_crc_ok`` at 26 um, ``rpt_tag``, ``rpt_length`` and
+        ``rpt_format`` from 51 to 53 um, ``rpt_valid`` at 61 um
+north   ``hprot`` and ``htrans[0]`` at 5 um, the AHB-Lite data, address and
+        handshake pins with ``hclk`` and ``hresetn`` from 128 to 163 um,
+        ``hburst`` at 323 um
+south   thirteen ``scan_in`` pins at 5 to 6 um, ``scan_en`` and ``test_mode``
+        at 150 um, three ``scan_in`` and all ``scan_out`` pins from 320 to 323 um
+======  =======================================================================
+
+Placement and power
+-------------------
+
+The block uses M1 to M7. M8 and M9 above it carry the SoC's power mesh and
+no signals.
+
+The supply pins are VDD and VSS, both on M7: vertical straps 0.544 um wide
+over the full height of the block, the two nets interleaved, each net at a
+pitch of 10.8 um. The SoC's M8 straps must cross them with vias at every
+crossing. The block's static drop of at most 3% per rail (21 mV at 0.70 V)
+was planned with the block fed only at those crossings, with one M8 strap
+per net every 20 um, and sign-off analyses it with the same feed points. A
+coarser M8 pitch invalidates that result. In run r7 the worst drop was
+1.17% (8.2 mV), an estimate. The drop of the SoC's own mesh, from the bumps
+to the block's M7 pins, is not part of the block's 3% and must be budgeted
+by the SoC on top of it.
+
+An instance may be placed in any orientation that keeps its M7 straps
+vertical (R0, MX, MY or R180). A quarter turn would make them parallel to
+the SoC's M8 straps, with no crossings to feed them. A mirrored instance
+swaps its pin edges accordingly, so the front end must then abut the edge
+that carries the RE stream.
+
 Port budgets
 ------------
 
 Each budget is the part of the period that the SoC may use outside the
 block. It is measured from the mean arrival of the block's own clock at
-its port registers, after the clock tree, and not from the clock pin. The
-Liberty views carry the block's clock insertion delay, so the SoC's timing
-sees it when it reads them. Sign-off holds every port register close to
-that mean arrival.
+its port registers, after the clock tree, and not from the clock pin.
+Sign-off holds every port register close to that mean arrival.
 
 ===================  ======  =====  ===========  ============  =========================
 Ports                Edge    Clock  Input delay  Output delay  Driver and load
@@ -62,49 +123,49 @@ scan and test        south   both   2.0 ns       2.0 ns        BUFx4_ASAP7_75t_R
 inputs. The report outputs have no backpressure. ``clk`` and ``rst_n`` enter
 on the west edge, ``hclk`` and ``hresetn`` on the north edge.
 
-Placement and power
--------------------
+In the hand-off SDC the budgets count from a named register clock pin
+(``-reference_pin``), the one nearest the mean clock arrival at the file's
+corner, as the sign-off constraints find it in the place-and-route tool's
+timer. A reference pin was chosen over numbers against the clock because a
+number holds the mean arrival of one corner only, and because it loses the
+clock reconvergence credit that a port path gets for the part of the tree
+that it shares with the reference register. That register is found at each
+corner anew, and the credit depends on where it sits in the tree. In run r7
+a single file for both corners, with any of the three registers tried,
+differed from the sign-off constraints by 5 to 9 ps in the worst port slack
+at one corner, so each mode has one file per corner. The reference pins are
+instance pins of the delivered netlist, and each file reads in a timer with
+the netlist and SPEF alone. Sign-off's own timer finds its reference
+registers on its own delay calculation, so its port slacks can differ from
+those of the hand-off files by the difference between the two timers.
 
-The block is a rectangle of 245.12 x 153.2 um with its long side west to
-east. It uses M1 to M7. M8 and M9 above it carry the SoC's power mesh and
-no signals.
+Timing models
+-------------
 
-The supply pins are VDD and VSS, both on M7: vertical straps 0.544 um wide
-over the full height of the block, the two nets interleaved, each net at a
-pitch of 10.8 um. The SoC's M8 straps must cross them with vias at every
-crossing. The block's static drop of at most 3% per rail (21 mV at 0.70 V)
-was planned with the block fed only at those crossings, with one M8 strap
-per net every 20 um. A coarser M8 pitch invalidates that result. The drop
-of the SoC's own mesh, from the bumps to the block's M7 pins, is not part
-of the block's 3% and must be budgeted by the SoC on top of it.
+The Liberty models describe the functional mode at SS (0.63 V, 100 C) and
+FF (0.77 V, 0 C), each written in a timing session of its own corner. Their
+setup and hold constraints carry the block's 5% derates. Their
+clock-to-output and clock insertion delays are plain delays, which the
+SoC's timer derates like those of any cell. The models are written without
+the driving cells of the port budgets, which the SoC's own drivers replace.
+An output's tables count its pin capacitance into the load. Path exceptions
+given with ``-through`` or ``-to`` are not in the models, so a port that
+such an exception bounds is held in the model to the plain timing of its
+clock.
 
-An instance may be placed in any orientation that keeps its M7 straps
-vertical (R0, MX, MY or R180). A quarter turn would make them parallel to
-the SoC's M8 straps, with no crossings to feed them. A mirrored instance
-swaps its pin edges accordingly, so the front end must then abut the edge
-that carries the RE stream.
+The clock insertion delay that the models carry, from the clock pin to the
+register and macro clock pins, is:
 
-Hand-off views
---------------
+=====  ================  ================
+Clock  SS (run r7)       FF (run r7)
+=====  ================  ================
+clk    331 to 376 ps     197 to 226 ps
+hclk   146 to 155 ps     92 to 98 ps
+=====  ================  ================
 
-The views are built by the Makefile from the routed database.
-
-=========  =================================================================
-View       Content
-=========  =================================================================
-GDS        the full layout with the nine SRAM macros merged
-LEF        abstract with signal pins on M4 (west, east) and M5 (north,
-           south), supply pins on M7, and obstructions on M1 to M7
-netlist    flat Verilog with the scan chains stitched, macros as instances
-SDC        one file for each mode, ``func`` and ``shift``
-Liberty    timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-SPEF       parasitics extracted from the routed block
-=========  =================================================================
-
-The SRAMs have typical views only and are derated by 10% in the block's
-timing. Timing in the Liberty models that passes through an SRAM is
-therefore an estimate. Until sign-off passes, the README states that the
-block is not signed off and from which run the views come.
+The scan chains are timed in the shift mode only, with the hand-off SDC of
+that mode against the netlist and SPEF. ``rst_n`` and ``hresetn`` have
+only a bound of 1.25 ns to both domains (Clocks and resets).
 
 Software
 --------
@@ -160,3 +221,79 @@ sends for a lost descriptor are dropped by the tag check and set
 STATUS[5]. The first AHB transfer after ``hresetn`` is released is taken
 with wait states (``hreadyout`` low) until the block's own reset has ended,
 so the master must accept wait states on it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed database into
+``build/geranium_pucch/handoff/`` and then checks each of them. The views
+are never committed.
+
+================================  ==========================================================
+File                              Content
+================================  ==========================================================
+``geranium_pucch.gds``            the routed layout merged with the kit's cells, one top
+                                  cell ``geranium_pucch``, the nine SRAMs as cells of their own
+``geranium_pucch.lef``            abstract of the die, signal pins on their edges and layers,
+                                  VDD and VSS on M7, obstructions on M1 to M7
+``geranium_pucch.v``              the flat routed netlist with the scan chains, without fill,
+                                  decap and tap cells, as sign-off judged it
+``geranium_pucch_ss.spef``        parasitics of the routed block, for SS
+``geranium_pucch_ff.spef``        the same for FF
+``geranium_pucch_func_ss.sdc``    functional mode, SS
+``geranium_pucch_func_ff.sdc``    functional mode, FF
+``geranium_pucch_shift_ss.sdc``   scan shift mode, SS
+``geranium_pucch_shift_ff.sdc``   scan shift mode, FF
+``geranium_pucch_ss.lib``         timing model at SS
+``geranium_pucch_ff.lib``         timing model at FF
+================================  ==========================================================
+
+The kit has one set of extraction rules, so the two SPEF files hold the
+same extraction, as sign-off also times every corner on one extraction.
+No TT model is delivered. The kit has no layout for its SRAMs, so their
+cells in the GDS hold the outline, pin shapes and pin labels of the SRAMs'
+LEF, and must be replaced by the SoC's SRAM layouts of the same names.
+
+Each view is checked by a script of the project's own, which prints one
+line per item and fails the target if any item fails:
+
+=======  ====================================================================
+View     Check
+=======  ====================================================================
+LEF      size equal to the frozen die, every signal pin on the edge and layer
+         of the plan, the same pins as the netlist's ports, VDD and VSS on M7,
+         obstructions on M1 to M7
+GDS      one top cell ``geranium_pucch`` of the frozen size, nine SRAM
+         instances whose cells span their LEF size, no empty cell
+netlist  the same instance count, names and masters as the routed database
+         without its fill, decap and tap cells
+SDC      each file, read alone with the database and SPEF, gives at every
+         port the worst setup and hold slack of the sign-off constraints of
+         its mode and corner within 1 ps. It needs no helper, variable or
+         other file, and every reference pin is in the netlist
+Liberty  at SS and FF, the model's setup, hold, earliest and latest
+         clock-to-output of every timed port equal the block's own timing on
+         the database with SPEF within 2% or 2 ps, and so does the clock
+         insertion delay
+=======  ====================================================================
+
+``make handoff-selftest`` runs each check on a spoiled copy of its view and
+passes only where the check fails on the spoiled item.
+
+The views in this document were made from the layout of run r7 (commit
+b97a8da), on its 328.32 x 206.82 um die, and all five checks passed there
+with that die in place of the frozen one. The figures named as run r7's
+are to be replaced by those of the final layout. Until sign-off passes on
+the final layout, the README states that the block is not signed off and
+from which run the views come.
+
+Estimates
+---------
+
+The SRAMs have typical views only and are derated by 10% in the block's
+timing. No port arc of the run r7 models passes through an SRAM, and the
+Liberty check names any arc that does as an estimate. The minimum clock
+period in the models covers every path inside the block, the SRAMs' own
+included, so it is an estimate. So are the static drop and the power, which
+rest on the specified 2 mW of each SRAM, and the SRAM cells of the GDS,
+which hold only what the LEF gives.

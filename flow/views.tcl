@@ -1,16 +1,10 @@
 source flow/common.tcl
 
 # one corner a session, so that each view keeps its own clock-to-output
+set handoff $::env(HANDOFF_DIR)
 set corner $::env(VIEW_CORNER)
-read_views [list $corner]
+read_views [list [dict get {ss slow ff fast} $corner]]
 read_db $results/6_final.odb
-read_sdc $results/views.sdc
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/views/${top}_$corner.spef
-read_spef $results/views/${top}_$corner.spef
-
-write_timing_model -library_name ${top}_$corner $results/views/${top}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef $results/views/$top.lef
-}
+read_sdc $::env(VIEW_SDC)
+read_spef $handoff/${top}_$corner.spef
+write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib

@@ -36,10 +36,10 @@ export TOP RESULTS REPORTS PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT SYN
 FLOW_COMMON := flow/common.tcl $(CONSTRAINTS)
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: all synth floorplan place cts route final gds views equiv ci signoff check-placed check-targets power-sources outline pictures versions clean FORCE
+.PHONY: all synth floorplan place cts route final gds equiv ci signoff signoff-record growth survivors check-placed check-targets power-sources outline pictures versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds views
+all: gds handoff-views
 
 $(REPORTS):
 	mkdir -p $@
@@ -79,29 +79,22 @@ $(eval $(call stage,5_1_route_global,$(RESULTS)/4_cts.odb,flow/route_global.tcl)
 $(eval $(call stage,5_2_route_detail,$(RESULTS)/5_1_route_global.odb,flow/route_detail.tcl flow/cell_v1.py))
 $(eval $(call stage,6_final,$(RESULTS)/5_2_route_detail.odb,flow/final.tcl))
 
+# parasitics of the routed layout, extracted from its DEF by the open tool
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb flow/extract.tcl
+	$(TIMEOUT) openroad -no_init -no_splash -exit flow/extract.tcl > $(REPORTS)/6_extract.log 2>&1 \
+	  || (tail -20 $(REPORTS)/6_extract.log; exit 1)
+
 floorplan: $(RESULTS)/2_4_power.odb
 place: $(RESULTS)/3_4_place_detail.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_2_route_detail.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef
 
 # gds merged with the macro and cell layouts
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb flow/merge_gds.py
 	$(PYTHON) flow/merge_gds.py --def $(RESULTS)/6_final.def --out $@ --platform $(PLATFORM_DIR) > $(REPORTS)/6_gds.log 2>&1 || (tail -20 $(REPORTS)/6_gds.log; exit 1)
 
 gds: $(RESULTS)/6_final.gds
-
-# hand-off views
-# The timing models are written without the driving cells of the inputs, which would otherwise be
-# counted into every arc of the model.
-$(RESULTS)/views.sdc: $(SDC_FUNC)
-	grep -v '^set_driving_cell' $< > $@
-
-$(RESULTS)/views/$(TOP)_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/views.sdc flow/views.tcl
-	mkdir -p $(RESULTS)/views
-	VIEW_CORNER=$* $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/views_$*.log flow/views.tcl > /dev/null || (tail -20 $(REPORTS)/views_$*.log; exit 1)
-
-views: $(foreach corner,slow typical fast,$(RESULTS)/views/$(TOP)_$(corner).lib)
 
 # outline frozen from the measured areas of the current netlist
 outline: $(RESULTS)/2_1_floorplan.odb
@@ -118,19 +111,27 @@ pictures: $(RESULTS)/3_4_place_detail.odb
 	    $(TIMEOUT) openroad -no_init -exit flow/picture.tcl > $(REPORTS)/$$stage.picture.log 2>&1 || exit 1; \
 	done
 
-# the README's picture, from the routed layout
-doc/layout.png: pictures
-	convert $(REPORTS)/6_final.png -resize 640x -colors 64 $@
+# pictures for the documents, from the final layout
+# The klayout module is installed for the Python that PYTHON_EXE names, which need not be python3.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_TITLE ?= final layout
+
+doc/placement.png: $(RESULTS)/6_final.odb flow/layout_pictures.py
+	$(LAYOUT_PYTHON) flow/layout_pictures.py placement $(RESULTS)/6_final.def $@ --platform $(PLATFORM_DIR) --title "$(PICTURE_TITLE)"
+
+doc/layout.png: $(RESULTS)/6_final.odb flow/layout_pictures.py
+	$(LAYOUT_PYTHON) flow/layout_pictures.py routed $(RESULTS)/6_final.def $@ --platform $(PLATFORM_DIR) --width 640
 
 versions:
 	$(TOOL_VERSIONS)
 
 # continuous integration
-# Sign-off of the sources with coverage and mutants, the flow through detailed placement with its own checks, equivalence
+# Sign-off of the sources with coverage and mutants, the runs behind the surviving mutants, the flow through detailed placement with its own checks, equivalence
 # of the placed netlist with the rtl, the early sign-off of the placed DEF and the targets.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) survivors
 	$(MAKE) $(RESULTS)/3_4_place_detail.odb
 	$(MAKE) check-placed
 	$(MAKE) equiv
@@ -138,16 +139,24 @@ ci:
 	$(MAKE) check-targets
 	$(PYTHON) flow/power_sources.py $(RESULTS)/2_4_power.straps $(SIGNOFF_CONFIG) --check
 
-# The whole run writes its figures to runs/signoff.csv, which is committed with the layout it judged.
+# The whole run compares its main figures with runs/signoff.csv, which is committed with the layout
+# that it judged. After a change that moves them, signoff-record writes the file anew, and a
+# comparing run follows once it is committed.
 # Six cores kept the whole run of the r2 layout at about 31 GB.
 SIGNOFF_JOBS ?= 6
-signoff: gds views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --record --out build/signoff/$(TOP)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out build/signoff/$(TOP)
+
+signoff: gds
+	$(SIGNOFF_RUN)
+	$(MAKE) own-checks
+
+signoff-record: gds
+	$(SIGNOFF_RUN) --record
 	$(MAKE) own-checks
 
 # checks that the sign-off command does not make
 # Every part runs, so that one failure does not hide the others, and the target fails if any did.
-OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-bench own-latency
+OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-growth own-bench own-latency
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -168,7 +177,7 @@ own-utilization: $(RESULTS)/6_final.odb scripts/utilization.py
 	$(PYTHON) scripts/utilization.py --floorplan $(REPORTS)/2_1_floorplan.json --facts $(RESULTS)/6_final.facts.tsv
 
 # slow corner, extracted parasitics
-$(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt &: $(RESULTS)/6_final.odb scripts/final_timing.tcl $(FLOW_COMMON)
+$(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/final_timing.tcl $(FLOW_COMMON)
 	rm -f $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt
 	$(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/6_final.timing.log scripts/final_timing.tcl > /dev/null \
 	  || (tail -20 $(REPORTS)/6_final.timing.log; exit 1)
@@ -183,10 +192,38 @@ own-targets:
 own-metric: $(REPORTS)/6_final.metric.rpt scripts/metric_loop.py
 	$(PYTHON) scripts/metric_loop.py $<
 
+# the flow's final slack in each sign-off mode and corner, one session each, against the sign-off's
+MODE_CORNERS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode).$(corner)))
+$(REPORTS)/6_final.%.slack: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/mode_timing.tcl $(CONSTRAINTS) flow/common.tcl
+	rm -f $@
+	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) $(TIMEOUT) $(PNR_RUN) \
+	  -log $(REPORTS)/6_final.$*.timing.log scripts/mode_timing.tcl > /dev/null \
+	  || (tail -20 $(REPORTS)/6_final.$*.timing.log; exit 1)
+
+SLACK_BOUND_PS := 5
+own-agreement: scripts/slack_agreement.py
+	$(MAKE) --no-print-directory -j 6 THREADS=2 $(foreach mc,$(MODE_CORNERS),$(REPORTS)/6_final.$(mc).slack)
+	$(PYTHON) scripts/slack_agreement.py --signoff build/signoff/$(TOP)/report.json --reports $(REPORTS) \
+	  --bound $(SLACK_BOUND_PS)
+
+# cells that the layout flow added, by kind
+$(REPORTS)/6_final.growth.rpt: $(RESULTS)/6_final.odb scripts/cell_growth.py
+	$(PYTHON) scripts/cell_growth.py $(SYNTH_NETLIST) $(RESULTS)/6_final.v > $@.part || (cat $@.part; exit 1)
+	mv $@.part $@
+
+growth: $(REPORTS)/6_final.growth.rpt
+	cat $<
+
+own-growth: growth
+
 # the bench's runs and its four-state run, in which no control output may be unknown after reset;
 # they leave the logs that own-latency reads
 own-bench:
 	tests/run_bench.sh
+
+# the runs that answer the surviving mutants of the sign-off's mutant check
+survivors:
+	SIM_RUN="$(SIM_RUN)" tests/survivors/run.sh
 
 # reads the logs of the last tests/run_bench.sh, which must be newer than the RTL and the bench
 own-latency: scripts/report_latency.py
@@ -229,3 +266,5 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include flow/handoff.mk

@@ -3,14 +3,14 @@ Geranium-PUCCH physical and clocking plan
 
 Geranium-PUCCH is hardened as one flat ASAP7 block, ``geranium_pucch``,
 with nine SRAM macros, closed at 800 MHz at the slow corner (0.63 V, 100 C).
-Data enters on the west edge and leaves on the east edge, and the floorplan
-follows that flow: stream ingress, whitening matrices, front end, channel LLR
-memory, polar decoder, report. Signals and clocks route on M1 to M7. M8 and
-M9 are left to the SoC's power mesh.
+Data enters on the west edge and leaves on the east edge. The macros follow
+that flow from west to east: whitening matrices, channel LLR memory and the
+two macro columns of the polar decoder. Signals and clocks route on M1 to
+M7. M8 and M9 are left to the SoC's power mesh.
 
 Every area and power figure that involves the SRAMs rests on their abstract
-LEF and typical-only views, so it is an estimate. Cell figures are planned
-values until the first synthesis replaces them.
+LEF and typical-only views, so it is an estimate. Cell figures are measured,
+and each names the run that measured it.
 
 Outline
 -------
@@ -29,110 +29,164 @@ fakeram7_128x64    u_dbits               16.72 x 21.6   361.2      361.2
 total                                                              10,950.6
 =================  ====================  =============  =========  ==========
 
-The planned size is 53,000 placed cells. At about one flop (SDFHx1,
-0.36 um2) in five cells and 0.11 um2 for the rest, a cell averages
-0.16 um2, so the cells take about 8,500 um2.
+The block is about 3.2 times the size first estimated (53,000 placed cells,
+about 8,500 um2 of cells). PE_PER_PATH = 8 is the smallest value that meets
+the report latency bound (see Report latency), so the polar decoder cannot
+be made smaller through that parameter. The transform buffers and the polar
+decoder's registers were not in the first estimate. Run r1 found 7,673
+registers in ``u_transform`` and 10,777 in ``u_polar``, 4,408 of them
+partial sums, where the estimate had about 10,600 flops for the whole
+block. The planned size was therefore corrected to the measured one, and
+neither function nor PE_PER_PATH was cut.
 
-Utilization is cells and macros over the core. At the starting
-utilization of 53%:
+==========================  ===========  ====
+Figure                      Value        Run
+==========================  ===========  ====
+synthesized cells           143,054      r7
+registers                   28,670       r7
+placed cells                171,250      r7
+standard-cell area          25,953 um2   r7
+macro area                  10,951 um2   r7
+==========================  ===========  ====
 
-* core area = (10,951 + 8,500) / 0.53 = 36,700 um2
-* core height = sqrt(36,700 / 1.6) = 151.4 um, core width = 242.3 um
+The area per cell held, at 0.15 um2 a cell (25,953 um2 over 171,250 placed
+cells) against the 0.16 um2 assumed, so only the count was off.
 
-The die is 245.12 x 153.2 um, exactly 1.6 to 1, with the core 1.08 um
-(four rows, twenty sites) inside it on every side. Snapped to the
-0.27 um rows and 0.054 um sites, the core is 559 rows by 4,499 sites,
-242.95 x 150.93 um (36,668 um2), which gives 53.05%. The outline is
-derived again from the measured cell area at RTL freeze and is then fixed.
+Utilization is cells and macros over the core. The outline was sized once,
+at the outline freeze, from the floorplan facts of a full synthesis of the
+RTL, and is kept in ``flow/outline.json`` with the areas it was sized from.
 
-The macro columns below need a core height of at least 149.4 um. If the
-measured cell area is below about 8,000 um2, the 53% outline is shorter
-than that, and ``u_cmap`` moves to the north end of the decoder strip.
+==========================  ===========
+Item                        Value
+==========================  ===========
+flops                       28,722
+cell area                   21,732 um2
+scan growth                 2,094 um2
+macro area                  10,951 um2
+==========================  ===========
+
+The scan growth is the area that the swap of every flop for its SDFH twin
+adds. At the starting utilization of 53%:
+
+* core area = (21,732 + 2,094 + 10,951) / 0.53 = 65,616 um2
+* core height = sqrt(65,616 / 1.6) = 202.5 um, rounded to two rows (0.54 um)
+* core width = 1.6 x 202.5 = 324.0 um, rounded to a site (0.054 um)
+
+The core is 324.0 x 202.5 um (750 rows of 6,000 sites, 65,610 um2) and
+exactly 1.6 to 1. Equal margins on all sides would take the die off that
+ratio, so the die adds 64 sites (3.456 um) on the west and east and 8 rows
+(2.16 um) on the north and south. It is 330.912 x 206.82 um, exactly 1.6
+to 1, and 68,439 um2, within the die-area goal of 68,440 um2.
+
+The outline is not resized when the netlist changes. The netlist of run r7
+(21,281 um2 of cells and 2,080 um2 of scan growth) fills 52.3% of the core
+at the floorplan and 56.6% at the end of the flow. Run r7 was built with a
+margin of 2.16 um on every side (die 328.32 x 206.82 um). Its core and every
+core coordinate below are the same as with the present margins.
 
 Floorplan
 ---------
 
-Coordinates are in um from the lower-left corner of the core.
+``flow/floorplan.py`` places the macros, their keep-outs and the pin edges
+from the frozen outline. Coordinates are in um from the lower-left corner of
+the core. Die coordinates add 3.456 um in x and 2.16 um in y.
 
-==========  ================  ===============================================================
-Zone        x range           Contents
-==========  ================  ===============================================================
-west band   0 to 14           pin registers, ``u_ingress``, reset synchronizer of ``clk``
-whitening   14 to 36.7        ``u_wmat_lo`` (north) and ``u_wmat_hi`` (south), pins east,
-                              with a 20.9 um channel between them at mid-height
-front end   36.7 to 80        ``u_dmrs``, ``u_combiner``, ``u_transform`` and ``u_llr`` from
-                              west to east, with ``u_regs``, ``u_desc_fifo`` and the hclk
-                              side of ``u_cmap_link`` along the north edge
-LLR memory  80 to 102.7       ``u_chllr`` (pins west, facing ``u_llr``) and ``u_rm``
-decoder     102.7 to 228.95   two macro columns and the strip between them
-east band   228.95 to 242.95  ``u_report`` and the report pin registers
-==========  ================  ===============================================================
+==============  ================  ============================================================
+Zone            x range           Contents
+==============  ================  ============================================================
+west band       0 to 19.44        stream pins, 6% of the core width and at least 12 um
+whitening       19.44 to 36.16    ``u_wmat_lo`` at the north edge and ``u_wmat_hi`` below it,
+                                  pins east, logic south of them
+front end       36.16 to 178.09   no macro, 133.9 um between the pin keep-outs of the
+                                  whitening and channel LLR macros
+LLR memory      178.09 to 194.81  ``u_chllr`` at the south edge, pins west, logic north of it
+decoder, west   199.15 to 232.40  ``u_pllr0`` at the north edge, ``u_pllr1`` below it and
+                                  ``u_dbits`` at the south edge, pins east
+decoder strip   232.40 to 271.30  no macro, between the two columns' pin edges
+decoder, east   271.30 to 304.55  ``u_pllr2`` at the north edge, ``u_pllr3`` below it and
+                                  ``u_cmap`` at the south edge, pins west
+east band       304.55 to 324.0   report pins, 6% of the core width and at least 12 um
+==============  ================  ============================================================
 
-The RE and matrix data reach ``u_dmrs`` through the channel between the
-whitening macros, and cross over the macros on M6 where needed.
+The decoder strip is the wider of 12% of the core width (38.88 um) and the
+two path LLR keep-outs of 11.34 um with their halos (27.0 um), so it is
+38.9 um wide. ``floorplan.py`` stops when a macro leaves the core or the
+front end is narrower than 15% of the core width.
 
-==========  =================  ======  ================  ==================
-Instance    Macro              Orient  Lower left        Pins face
-==========  =================  ======  ================  ==================
-u_wmat_lo   fakeram_256x128    MY      16.00, 64.90      east
-u_wmat_hi   fakeram_256x64     MY      16.00, 2.00       east
-u_chllr     fakeram_256x64     R0      84.00, 54.50      west
-u_pllr1     fakeram7_64x256    MY      104.72, 1.00      east (strip)
-u_pllr0     fakeram7_64x256    MY      104.72, 50.80     east (strip)
-u_cmap      fakeram7_64x256    MY      104.72, 100.60    east (strip)
-u_pllr3     fakeram7_64x256    R0      193.70, 1.00      west (strip)
-u_pllr2     fakeram7_64x256    R0      193.70, 50.80     west (strip)
-u_dbits     fakeram7_128x64    R0      193.70, 100.60    west (strip)
-==========  =================  ======  ================  ==================
+================  ================  ======  ==================  ==================  ============
+Instance          Macro             Orient  Lower left, core    Lower left, die     Pins face
+================  ================  ======  ==================  ==================  ============
+u_dmrs.u_wmat_lo  fakeram_256x128   MY      19.440, 118.260     22.896, 120.420     east
+u_dmrs.u_wmat_hi  fakeram_256x64    MY      19.440, 72.090      22.896, 74.250      east
+u_llr.u_chllr     fakeram_256x64    R0      178.092, 0.000      181.548, 2.160      west
+u_polar.u_pllr0   fakeram7_64x256   MY      199.152, 155.520    202.608, 157.680    east (strip)
+u_polar.u_pllr1   fakeram7_64x256   MY      199.152, 104.490    202.608, 106.650    east (strip)
+u_polar.u_dbits   fakeram7_128x64   MY      215.676, 0.000      219.132, 2.160      east (strip)
+u_polar.u_pllr2   fakeram7_64x256   R0      271.296, 155.520    274.752, 157.680    west (strip)
+u_polar.u_pllr3   fakeram7_64x256   R0      271.296, 104.490    274.752, 106.650    west (strip)
+u_polar.u_cmap    fakeram7_64x256   R0      271.296, 0.000      274.752, 2.160      west (strip)
+================  ================  ======  ==================  ==================  ============
 
-The decoder strip runs from x = 142.97 to 188.70 (45.7 um) between the
-pin edges of the two columns. The processing elements and the crossbar sit
-between the path LLR macros, in the south two thirds of the strip. The
-path-metric unit sits in the north third, between the pins of ``u_cmap``
-(frozen and PC flags in) and ``u_dbits`` (decisions and parent indexes out),
-apart from the crossbar wiring. The area north of each path LLR column that
-the macros leave free takes the traceback, CRC and partial-sum logic.
+Each instance is the ``u_macro`` inside the named wrapper. Lower-left
+corners are snapped down to the site and the row. In the layout of run r7
+the die y coordinates were also snapped up to multiples of 0.048 um, which
+raised ``u_wmat_lo`` by 12 nm and ``u_wmat_hi``, ``u_pllr1`` and
+``u_pllr3`` by 6 nm against the table.
 
-Halos and channels are set from the pin density of each edge.
+Every macro has a halo of 2.16 um on each side, and the rows are cut around
+it. Stacked macros therefore stand about 4.2 um apart, and ``u_chllr`` stands
+4.34 um west of the decoder's west column. Every row segment ends in a tap
+cell on both sides, so a gap of any width beside a macro is tapped. In front
+of the pins a keep-out at 50% density leaves room for the pins' drivers,
+receivers and hold buffers. Its depth follows from the pin density and is
+given in the flow's description (Physical flow, Keep-outs).
 
-============  ================  ==========  =======================================
-Macro         Pins on the edge  Pins / um   Pin-edge halo
-============  ================  ==========  =======================================
-256x128       267 on 84.0 um    3.2         4 um
-256x64        139 on 42.0 um    3.3         4 um
-64x256        521 on 46.8 um    11.1        5 um
-128x64        138 on 21.6 um    6.4         5 um
-============  ================  ==========  =======================================
+The cells are placed without regions, so each unit settles where its
+connections pull it. The picture shows the final layout of run r7, with
+each unit's cells in a colour of their own.
 
-The pin-edge halo leaves room for hold buffers on the macro inputs. A path
-LLR macro has 264 inputs, and five BUFx2 cells (0.073 um2) each at 50%
-density take 193 um2, or 4.1 um along its 46.8 um edge. The other edges
-have a 2 um halo. A gap between a macro and the core edge or another macro
-is either closed by a placement blockage or at least 14 um wide, because a
-shorter row segment beside a macro gets no tap cell. The west and east
-bands are 14 um wide for that reason.
+.. figure:: placement.png
+   :width: 100%
+
+   Cells of the final layout of run r7 by unit, with the macros outlined
+   and their pin edges dark. A cell that synthesis left without a
+   hierarchical name is given the unit of the nearest register or macro
+   that it drives. The cells of no unit are mostly the ``scan_en`` buffer
+   tree. The counts add up to the 171,250 placed cells of the run.
+
+In run r7 the front end kept to the west half. ``u_dmrs`` lies along the
+west edge around the whitening macros, ``u_transform`` fills the north-west
+quarter, and ``u_combiner`` and ``u_llr`` lie east of the whitening macros,
+toward the centre. ``u_rm`` and ``u_report`` lie along the south edge,
+``u_report`` between x = 100 and 165 um. ``u_desc_fifo``, ``u_cmap_link``
+and ``u_regs`` sit south of the centre, west of ``u_chllr``. ``u_polar``
+fills the east half around and between its macro columns. Its path-metric
+unit (``u_metric``) lies west of ``u_pllr0`` and ``u_pllr1``, beside
+``u_transform``, with four fifths of its 515 registers within x = 115 to
+161 um and y = 101 to 188 um.
 
 Pins
 ----
 
-All outputs come from registers, and the port registers are placed within
-a few microns of their pins. The port budgets are given in the integration
-notes (Geranium-PUCCH integration notes, port budgets).
+All outputs come from registers. The port budgets are given in the
+integration notes (Geranium-PUCCH integration notes, port budgets).
 
 ======  ==========================================================  ====  =====
 Edge    Ports                                                       Pins  Layer
 ======  ==========================================================  ====  =====
-west    ``clk``, ``rst_n``, RE stream, matrix stream                216   M4
+west    ``clk``, ``rst_n``, RE stream, matrix stream                217   M4
 east    reports                                                     79    M4
 north   ``hclk``, ``hresetn``, AHB-Lite                             95    M5
 south   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       34    M5
 ======  ==========================================================  ====  =====
 
-On the west edge the RE stream is centred on the channel between the
-whitening macros, with ``clk`` and ``rst_n`` beside it, and the matrix
-stream lies north of it. The AHB-Lite pins lie above the front-end zone,
-next to ``u_regs``. Pins are spaced at eight tracks (0.384 um on M4 and
-M5), so the west group spans 83 um.
+The pin placer puts each group on its edge, at least two tracks apart and
+5 um from the corners, and chooses the positions by wire length. In run r7
+the west group lies between y = 56 and 176 um of the die, the east group
+between y = 5 and 61 um, toward ``u_report``, and 87 of the 95 north pins
+between x = 120 and 180 um, north of ``u_regs``. The port registers are not
+held at their pins. The report registers of run r7 lie 150 to 225 um west
+of the east edge, and output buffers next to the pins drive the ports.
 
 Power grid
 ----------
@@ -161,13 +215,12 @@ the points where the SoC's M8 straps, taken as one per net every 20 um,
 cross the block's M7 straps. That gives about 22 straps times 7.5 crossings,
 or 170 feed points per net, and not whole straps.
 
-The planning current is 60 mA (42 mW at 0.70 V). The nine macros take
-18 mW at 2 mW each. The logic is allowed 24 mW, about twice a
-switched-capacitance estimate (10,600 flops at 1.5 fF of clock load each,
-and 53,000 cells at 1 fF and 15% activity, at 800 MHz), until the power
-from the workload's activity replaces it. Average current density is
-1.6 uA/um2. The densest load is ``u_dbits``, 2.9 mA over 361 um2
-(7.9 uA/um2).
+The planning current is 60 mA (42 mW at 0.70 V), set before synthesis.
+The nine macros take 18 mW at 2 mW each. The logic is allowed 24 mW, about
+twice a switched-capacitance estimate from the first size estimate (10,600
+flops at 1.5 fF of clock load each, and 53,000 cells at 1 fF and 15%
+activity, at 800 MHz). Average current density is 1.6 uA/um2. The densest
+load is ``u_dbits``, 2.9 mA over 361 um2 (7.9 uA/um2).
 
 The 21 mV is divided between the grid's levels as follows. The estimates
 use the platform's layer and via resistances and assume twice the average
@@ -186,7 +239,10 @@ total                                   21 mV       2.4 mV               4.4 mV
 
 Drop scales with current, so the grid holds the limit up to about four
 times the planning current. The sign-off drop analysis replaces these
-estimates with the routed grid and the workload's power.
+estimates with the routed grid and the workload's power. In run r7 the
+workload's power was 60.0 mW, 33.9 mW of it in the SRAMs, or 1.4 times the
+planning figure, and the worst static drop was 8.2 mV (1.17%). Both are
+estimates.
 
 Clocks
 ------
@@ -210,13 +266,14 @@ given a tree of their own, because a separate macro tree spreads their
 arrival times against the flops that read them and costs hold buffers.
 Clock nets are routed on M5 and M6 where possible, since those layers have
 less than half the resistance per micron of M2 and M3. The ``hclk`` tree
-serves the north band only.
+serves only ``u_regs``, ``u_desc_fifo`` and the ``hclk`` side of
+``u_cmap_link``, which lie south of the centre in run r7.
 
 Every crossing data path has ``set_max_delay 1.25 -ignore_clock_latency``
 with ``set_false_path -hold``. Nothing else is excepted. The two flops of
 each ``sync_2ff`` are placed next to each other. The longest crossing path,
-the descriptor queue from the north band to ``u_ingress``, has most of the
-1.25 ns for buffers.
+the descriptor queue from ``u_desc_fifo`` to ``u_ingress``, has most of
+the 1.25 ns for buffers.
 
 Each unit that idles has one clock gate (``clock_gate``, an ICG cell) near
 its flops. Its enable is forced on while the unit's reset is high, and its
@@ -225,13 +282,14 @@ test enable is ``scan_en`` or ``test_mode``.
 Resets
 ------
 
-Each reset pin passes a ``reset_sync`` in its own domain, placed at the
-domain's clock entry, and then drives synchronous resets. The synchronized
-reset is an ordinary data input at every flop and is timed at full speed.
-Its fan-out tree is built by the timing repair and checked like any other
-path. Each raw pin also reaches the other domain's synchronizer, which
-clears that side's queue pointers and handshakes. In test mode the
-synchronizers are bypassed. The reset lengths and effects are given in the
+Each reset pin passes a ``reset_sync`` in its own domain and then drives
+synchronous resets. Run r7 placed both synchronizers near the centre, next
+to ``u_regs``, and not at the clock pins. The synchronized reset is an
+ordinary data input at every flop and is timed at full speed. Its fan-out
+tree is built by the timing repair and checked like any other path. Each
+raw pin also reaches the other domain's synchronizer, which clears that
+side's queue pointers and handshakes. In test mode the synchronizers are
+bypassed. The reset lengths and effects are given in the
 interface specification (Geranium-PUCCH interface, resets).
 
 Scan
@@ -244,9 +302,9 @@ stitched by location after the first global placement, with their ends at
 the south edge. No chain ends on the first stage of a synchronizer.
 
 Chain 15 holds every ``hclk`` flop (register staging, descriptor queue
-storage and code-map staging). The queue storage and code-map staging alone
-exceed 1,000 flops, so chain 15 is expected to be the longest chain and to
-set the shift time per pattern.
+storage and code-map staging). In run r7 it holds 1,188 flops and chains 0
+to 14 hold 1,832 or 1,833 each, so the ``clk`` chains set the shift time
+per pattern.
 
 ``scan_en`` and ``test_mode`` enter on the south edge and get buffer trees.
 In test mode every clock gate is open and the reset synchronizers are
@@ -339,9 +397,9 @@ total                                      27            1,125
 =========================================  ============  ==========
 
 That leaves about 125 ps of the 1.25 ns for wires and derates, which
-requires the unit to be compact. Its sixteen metric registers and 120
-comparators are placed as one cluster of about 35 um across, with the
-loop's fan-out (every metric to fifteen comparators) kept inside it. If the
-first placement shows the loop failing, the remedies in order are lower
-threshold voltage cells on the loop within the 32% SLVT limit, then merging
-the penalty addition into the comparison as one three-operand compare.
+requires the unit to be compact. The placer is given no region for it
+(Floorplan shows where run r7 put it). In run r7 the project's own check
+found +83.9 ps of slack on the loop's 515 registers. If a placement shows
+the loop failing, the remedies in order are lower threshold voltage cells
+on the loop within the 32% SLVT limit, then merging the penalty addition
+into the comparison as one three-operand compare.

@@ -21,3 +21,9 @@ close $out
 report_checks -path_delay max -format full_clock_expanded > $reports/6_final.$mode.$corner.setup.rpt
 report_checks -path_delay min -format full_clock_expanded > $reports/6_final.$mode.$corner.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final.$mode.$corner.electrical.rpt
+
+# paths from the AHB reset pin, into the address-phase registers and into the synchronizers
+report_checks -path_delay min_max -from [get_ports hresetn] -group_path_count 8 -endpoint_path_count 1 \
+  -format end > $reports/6_final.$mode.$corner.hresetn.rpt
+report_checks -path_delay min -from [get_ports hresetn] -to [get_pins u_regs.ready*/D] -format full_clock_expanded \
+  >> $reports/6_final.$mode.$corner.hresetn.rpt

@@ -156,3 +156,117 @@ title and section.
      - mix (four occasions at 20 dB interference, two of which the bare
        rule would report wrongly); unit benches of the decoder and the
        selection
+
+Review of run r7
+----------------
+
+The constraints, flow and records of run r7 were read after it signed off.
+Each finding below names its failing case and the run that covers the fix.
+Runs are those of ``runs/runs.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 40 18
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The flow gave the scan ports plain ``-clock`` delays, while
+       sign-off counts every port budget from the mean clock arrival.
+       After the tree the 391 ps mean insertion of ``clk`` looked like a
+       hold miss at each scan input at the fast corner. Confirmed on the
+       r7 layout: 14 to 27 hold buffers stood behind each core scan input
+       and 4 behind ``scan_in[15]``, 325 in all, and the flow's final report
+       showed -9.9 ps on a scan-in path that sign-off does not time.
+     - high
+     - The flow's scan ports count from the mean arrival, with the shift
+       mode's share of the period (2.0 of 10 ns) as budget
+       (``flow/common.tcl``). The flow's final timing now runs each
+       sign-off mode at each corner with that mode's constraints, on a
+       SPEF from the open tool's extraction, because the router's own
+       extraction was 20 ps of shift-mode setup slack away from
+       sign-off's. Run r8 has 10 hold buffers behind the scan inputs, and
+       its final slacks lie within 3.0 ps of the sign-off's.
+     - r8; own check ``own-agreement``; ``runs/r8_closure.rst``
+   * - ``hresetn`` reaches the AHB address-phase registers (``active``,
+       ``ready``, ``response``) as their synchronous reset, but every path
+       from the pin had its hold check removed, so a short path at the
+       fast corner could lose the first transfer after reset.
+     - high
+     - Their hold is checked as for an AHB input of minimum 0 at the mean
+       ``hclk`` arrival (``set_min_delay`` of minus that arrival), and the
+       false hold is kept only on the paths into the three reset
+       synchronizers, which keep the 1.25 ns bound. A 1.1 ns input delay
+       on the pin, as asked, could not be used: the timer counts it into
+       the bound of the crossing into the core domain's synchronizers
+       (-228 ps on the r7 layout), and sign-off finds those crossings
+       unbound once they are excepted from it (a trial run's constrained
+       check). The 1.25 ns bound from the pin is tighter than the AHB
+       budget of those registers. In run r8 the address-phase hold slack
+       is +109.6 ps (``ready``) at FF.
+     - r8 (``6_final.func.*.hresetn.rpt``); ``runs/r8_closure.rst``
+   * - The verification plan argued the surviving mutants 11, 22, 24, 27,
+       99, 100, 102 and 109 of run r7 invisible at the ports in prose
+       only, and left open whether bit 15 of the hypothesis offset can be
+       set.
+     - medium
+     - No change to the RTL or the bench. Proofs on the sequencer show the
+       conditions that keep the ports unchanged for 11, 27 and 109, and the
+       offset is bounded at 32,512 by a penalty of at most 127 per size-2
+       node, which a proof confirms on the RTL's arithmetic. Checkers bound
+       into the RTL watch the conditions of all seven over every bench run
+       and 71 decoder cases, and each fails on a patch that breaks its
+       condition. Mutant 24 only moves the fall of STATUS[4], which still
+       follows the write, and 22 has no counterpart in the rebuilt sine
+       table (Geranium-PUCCH verification, surviving mutants). The largest
+       offset reached is 9,344.
+     - ``make survivors`` (in CI)
+   * - Cells grew from 143,054 synthesized to 171,250 placed (+20%), with
+       no breakdown by cause.
+     - medium
+     - ``scripts/cell_growth.py`` breaks the added cells down by kind
+       (table in ``runs/r8_closure.rst``). The hold buffers behind the scan
+       inputs were the class larger than its cause, and finding 1 removed
+       them (325 to 10). Fanout and slew repair of the synthesized netlist
+       (about 16,500, mostly at placement, 1,966 of them for ``scan_en``
+       in r7) and hold buffers on the scan shift paths (about 8,300, a
+       third of the links, at the flow's 15 ps hold margin) are the two
+       largest classes and follow from their causes. SRAM inputs take
+       about 2.3 hold buffers a pin against the macros' 50 ps hold.
+     - r8; own check ``own-growth``
+   * - The sine table held 282 odd entries that no DMRS phase addresses.
+       Synthesis kept them, with the always-zero bit 0 of the phase and
+       index registers (r7 netlist).
+     - low
+     - RTL change with this finding as its reason: the phase generator
+       counts in units of two points and the table holds the 283 even
+       entries under a 9-bit index. Outputs are unchanged cycle for cycle
+       (induction proof of the old against the new generator, front-end
+       unit bench, all bench runs). Legal inputs read only 145 of the 283
+       entries; the rest were kept, so that the table stays a plain
+       quarter wave.
+     - r8 (bench, sign-off)
+   * - ``make signoff`` always ran with ``--record``, so the sign-off's
+       record check was never judged.
+     - low
+     - ``make signoff`` compares with ``runs/signoff.csv``, and ``make
+       signoff-record`` writes it. Run r8 recorded and run r9 compared.
+     - r8, r9
+   * - The plan and the integration notes still gave the 53,000-cell
+       plan, a 245.12 x 153.2 um die, and zones and macro coordinates for
+       it.
+     - low
+     - The plan gives the measured size with its reasons, derives the
+       frozen outline from the measured areas and lists what
+       ``flow/floorplan.py`` produces; the integration notes give the
+       frozen 330.912 x 206.82 um die (Geranium-PUCCH physical and
+       clocking plan, outline; Geranium-PUCCH integration notes).
+     - documents
+   * - The README's picture was covered by routing, so neither the macros
+       nor the floorplan could be seen.
+     - low
+     - The README shows a small routed picture with the macro outlines on
+       top, and the plan a placement picture with each unit's cells in
+       its own colour (``flow/layout_pictures.py``).
+     - r8 pictures

@@ -42,14 +42,14 @@ neither function nor PE_PER_PATH was cut.
 ==========================  ===========  ====
 Figure                      Value        Run
 ==========================  ===========  ====
-synthesized cells           143,054      r7
-registers                   28,670       r7
-placed cells                171,250      r7
-standard-cell area          25,953 um2   r7
-macro area                  10,951 um2   r7
+synthesized cells           141,981      r8
+registers                   28,662       r8
+placed cells                171,166      r8
+standard-cell area          25,944 um2   r8
+macro area                  10,951 um2   r8
 ==========================  ===========  ====
 
-The area per cell held, at 0.15 um2 a cell (25,953 um2 over 171,250 placed
+The area per cell held, at 0.15 um2 a cell (25,944 um2 over 171,166 placed
 cells) against the 0.16 um2 assumed, so only the count was off.
 
 Utilization is cells and macros over the core. The outline was sized once,
@@ -78,11 +78,9 @@ ratio, so the die adds 64 sites (3.456 um) on the west and east and 8 rows
 (2.16 um) on the north and south. It is 330.912 x 206.82 um, exactly 1.6
 to 1, and 68,439 um2, within the die-area goal of 68,440 um2.
 
-The outline is not resized when the netlist changes. The netlist of run r7
-(21,281 um2 of cells and 2,080 um2 of scan growth) fills 52.3% of the core
-at the floorplan and 56.6% at the end of the flow. Run r7 was built with a
-margin of 2.16 um on every side (die 328.32 x 206.82 um). Its core and every
-core coordinate below are the same as with the present margins.
+The outline is not resized when the netlist changes. The netlist of run r8
+(21,255 um2 of cells and 2,089 um2 of scan growth) fills 52.3% of the core
+at the floorplan and 56.6% at the end of the flow.
 
 Floorplan
 ---------
@@ -128,7 +126,7 @@ u_polar.u_cmap    fakeram7_64x256   R0      271.296, 0.000      274.752, 2.160  
 ================  ================  ======  ==================  ==================  ============
 
 Each instance is the ``u_macro`` inside the named wrapper. Lower-left
-corners are snapped down to the site and the row. In the layout of run r7
+corners are snapped down to the site and the row. In the layout of run r8
 the die y coordinates were also snapped up to multiples of 0.048 um, which
 raised ``u_wmat_lo`` by 12 nm and ``u_wmat_hi``, ``u_pllr1`` and
 ``u_pllr3`` by 6 nm against the table.
@@ -142,28 +140,29 @@ receivers and hold buffers. Its depth follows from the pin density and is
 given in the flow's description (Physical flow, Keep-outs).
 
 The cells are placed without regions, so each unit settles where its
-connections pull it. The picture shows the final layout of run r7, with
+connections pull it. The picture shows the final layout of run r8, with
 each unit's cells in a colour of their own.
 
 .. figure:: placement.png
    :width: 100%
 
-   Cells of the final layout of run r7 by unit, with the macros outlined
+   Cells of the final layout of run r8 by unit, with the macros outlined
    and their pin edges dark. A cell that synthesis left without a
    hierarchical name is given the unit of the nearest register or macro
    that it drives. The cells of no unit are mostly the ``scan_en`` buffer
-   tree. The counts add up to the 171,250 placed cells of the run.
+   tree. The counts add up to the 171,166 placed cells of the run.
 
-In run r7 the front end kept to the west half. ``u_dmrs`` lies along the
-west edge around the whitening macros, ``u_transform`` fills the north-west
-quarter, and ``u_combiner`` and ``u_llr`` lie east of the whitening macros,
-toward the centre. ``u_rm`` and ``u_report`` lie along the south edge,
-``u_report`` between x = 100 and 165 um. ``u_desc_fifo``, ``u_cmap_link``
-and ``u_regs`` sit south of the centre, west of ``u_chllr``. ``u_polar``
-fills the east half around and between its macro columns. Its path-metric
-unit (``u_metric``) lies west of ``u_pllr0`` and ``u_pllr1``, beside
-``u_transform``, with four fifths of its 515 registers within x = 115 to
-161 um and y = 101 to 188 um.
+In run r8 the front end kept to the west half. ``u_transform`` fills the
+south-west quarter, ``u_dmrs`` lies around the whitening macros in the
+north-west, and ``u_combiner`` lies east of the whitening macros. ``u_rm``
+lies along the north edge between x = 80 and 155 um. ``u_report`` lies west
+of the centre, between x = 105 and 140 um and y = 75 and 130 um. ``u_llr``
+lies along the south edge west of ``u_chllr``, and ``u_desc_fifo``,
+``u_cmap_link`` and ``u_regs`` sit south of the centre, also west of
+``u_chllr``. ``u_polar`` fills the east half around and between its macro
+columns. Its path-metric unit (``u_metric``) lies west of ``u_pllr0`` and
+``u_pllr1``, south of ``u_rm``, with four fifths of its 515 registers within
+x = 118 to 161 um and y = 112 to 176 um.
 
 Pins
 ----
@@ -181,12 +180,13 @@ south   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       34    M5
 ======  ==========================================================  ====  =====
 
 The pin placer puts each group on its edge, at least two tracks apart and
-5 um from the corners, and chooses the positions by wire length. In run r7
-the west group lies between y = 56 and 176 um of the die, the east group
-between y = 5 and 61 um, toward ``u_report``, and 87 of the 95 north pins
-between x = 120 and 180 um, north of ``u_regs``. The port registers are not
-held at their pins. The report registers of run r7 lie 150 to 225 um west
-of the east edge, and output buffers next to the pins drive the ports.
+5 um from the corners, and chooses the positions by wire length. In run r8
+the west group lies between y = 62 and 190 um of the die, the east group
+between y = 6 and 102 um, and 87 of the 95 north pins between x = 126 and
+174 um, north of ``u_regs``, ``u_desc_fifo`` and ``u_cmap_link``. The port
+registers are not held at their pins. The report registers of run r8 lie
+170 to 217 um west of the east edge, and output buffers next to the pins
+drive the ports.
 
 Power grid
 ----------
@@ -239,9 +239,9 @@ total                                   21 mV       2.4 mV               4.4 mV
 
 Drop scales with current, so the grid holds the limit up to about four
 times the planning current. The sign-off drop analysis replaces these
-estimates with the routed grid and the workload's power. In run r7 the
-workload's power was 60.0 mW, 33.9 mW of it in the SRAMs, or 1.4 times the
-planning figure, and the worst static drop was 8.2 mV (1.17%). Both are
+estimates with the routed grid and the workload's power. In run r8 the
+workload's power was 60.1 mW, 33.9 mW of it in the SRAMs, or 1.4 times the
+planning figure, and the worst static drop was 7.5 mV (1.08%). Both are
 estimates.
 
 Clocks
@@ -267,7 +267,7 @@ arrival times against the flops that read them and costs hold buffers.
 Clock nets are routed on M5 and M6 where possible, since those layers have
 less than half the resistance per micron of M2 and M3. The ``hclk`` tree
 serves only ``u_regs``, ``u_desc_fifo`` and the ``hclk`` side of
-``u_cmap_link``, which lie south of the centre in run r7.
+``u_cmap_link``, which lie south of the centre in run r8.
 
 Every crossing data path has ``set_max_delay 1.25 -ignore_clock_latency``
 with ``set_false_path -hold``. Nothing else is excepted. The two flops of
@@ -283,7 +283,7 @@ Resets
 ------
 
 Each reset pin passes a ``reset_sync`` in its own domain and then drives
-synchronous resets. Run r7 placed both synchronizers near the centre, next
+synchronous resets. Run r8 placed both synchronizers near the centre, next
 to ``u_regs``, and not at the clock pins. The synchronized reset is an
 ordinary data input at every flop and is timed at full speed. Its fan-out
 tree is built by the timing repair and checked like any other path. Each
@@ -302,8 +302,8 @@ stitched by location after the first global placement, with their ends at
 the south edge. No chain ends on the first stage of a synchronizer.
 
 Chain 15 holds every ``hclk`` flop (register staging, descriptor queue
-storage and code-map staging). In run r7 it holds 1,188 flops and chains 0
-to 14 hold 1,832 or 1,833 each, so the ``clk`` chains set the shift time
+storage and code-map staging). In run r8 it holds 1,188 flops and chains 0
+to 14 hold 1,831 or 1,832 each, so the ``clk`` chains set the shift time
 per pattern.
 
 ``scan_en`` and ``test_mode`` enter on the south edge and get buffer trees.
@@ -398,8 +398,8 @@ total                                      27            1,125
 
 That leaves about 125 ps of the 1.25 ns for wires and derates, which
 requires the unit to be compact. The placer is given no region for it
-(Floorplan shows where run r7 put it). In run r7 the project's own check
-found +83.9 ps of slack on the loop's 515 registers. If a placement shows
+(Floorplan shows where run r8 put it). In run r8 the project's own check
+found +49.0 ps of slack on the loop's 515 registers. If a placement shows
 the loop failing, the remedies in order are lower threshold voltage cells
 on the loop within the 32% SLVT limit, then merging the penalty addition
 into the comparison as one three-operand compare.

@@ -13,3 +13,5 @@ r5,2026-12-23,3ba28df,final (flow timing),0.033,0.000,0.012,0,0,170422,26039,r5_
 r6,2026-12-23,3ba28df,whole sign-off (make signoff),0.041,0.000,0.012,0,0,170422,25804,r6_clean_signoff.rst
 r7,2026-12-23,b97a8da,final (flow timing),-0.010,-0.010,0.011,0,0,171250,26188,r7_rm_rule.rst
 r7,2026-12-23,b97a8da,whole sign-off (make signoff),0.044,0.000,0.011,0,0,171250,25953,r7_rm_rule.rst
+r8,2026-12-23,43ef17a,final (flow timing by mode and corner),0.042,0.000,0.010,0,0,171166,25944,r8_closure.rst
+r8,2026-12-23,43ef17a,whole sign-off (make signoff-record),0.042,0.000,0.010,0,0,171166,25944,r8_closure.rst

@@ -58,23 +58,26 @@ Ports                                    Edge    Layer
 
 Every signal pin touches its edge. The pin placer sets the order along each
 edge, so the LEF of the final layout is the reference for positions. In the
-views of run r7 (on its 328.32 um wide die) the pins stood as follows,
-measured from the south-west corner:
+views of run r8 the pins stood as follows, measured from the south-west
+corner:
 
 ======  =======================================================================
-Edge    Order (run r7)
+Edge    Order (run r8)
 ======  =======================================================================
-west    ``rst_n`` at 56 um, the RE stream from 64 to 86 um with ``mx_prb``,
-        ``mx_valid``, ``mx_ready`` and ``mx_last`` among the ``re_data`` bits,
-        ``clk`` at 95 um, ``mx_data`` from 110 to 176 um
-east    ``rpt_payload`` and ``rpt_metric`` from 5 to 23 um, ``rpt_whitened``
-        and ``rpt_crc_ok`` at 26 um, ``rpt_tag``, ``rpt_length`` and
-        ``rpt_format`` from 51 to 53 um, ``rpt_valid`` at 61 um
-north   ``hprot`` and ``htrans[0]`` at 5 um, the AHB-Lite data, address and
-        handshake pins with ``hclk`` and ``hresetn`` from 128 to 163 um,
-        ``hburst`` at 323 um
-south   thirteen ``scan_in`` pins at 5 to 6 um, ``scan_en`` and ``test_mode``
-        at 150 um, three ``scan_in`` and all ``scan_out`` pins from 320 to 323 um
+west    ``rst_n`` at 62 um, ``clk`` at 84 um, ``re_tag`` from 93 to 95 um,
+        ``re_valid``, ``re_ready``, ``re_first``, ``re_last``, ``mx_prb``,
+        ``mx_valid``, ``mx_ready`` and ``mx_last`` from 109 to 113 um,
+        ``mx_data`` from 114 to 190 um with the ``re_data`` bits among them
+        from 134 to 148 um
+east    ``rpt_payload`` and ``rpt_metric`` from 6 to 27 um with ``rpt_crc_ok``
+        and ``rpt_whitened`` at 25 um, ``rpt_length``, ``rpt_tag`` and
+        ``rpt_format`` from 94 to 98 um, ``rpt_valid`` at 102 um
+north   ``htrans[0]`` and ``hprot[3]`` at 5 um, the AHB-Lite data, address,
+        control and handshake pins with ``hclk`` and ``hresetn`` from 126 to
+        174 um, ``hprot[2:0]`` and ``hburst`` at 325 to 326 um
+south   all 16 ``scan_in`` pins and ``scan_out[1:0]`` at 5 to 7 um,
+        ``scan_en`` and ``test_mode`` at 159 um, the other 14 ``scan_out``
+        pins from 323 to 326 um
 ======  =======================================================================
 
 Placement and power
@@ -89,8 +92,8 @@ pitch of 10.8 um. The SoC's M8 straps must cross them with vias at every
 crossing. The block's static drop of at most 3% per rail (21 mV at 0.70 V)
 was planned with the block fed only at those crossings, with one M8 strap
 per net every 20 um, and sign-off analyses it with the same feed points. A
-coarser M8 pitch invalidates that result. In run r7 the worst drop was
-1.17% (8.2 mV), an estimate. The drop of the SoC's own mesh, from the bumps
+coarser M8 pitch invalidates that result. In run r8 the worst drop was
+1.08% (7.53 mV), an estimate. The drop of the SoC's own mesh, from the bumps
 to the block's M7 pins, is not part of the block's 3% and must be budgeted
 by the SoC on top of it.
 
@@ -130,14 +133,25 @@ timer. A reference pin was chosen over numbers against the clock because a
 number holds the mean arrival of one corner only, and because it loses the
 clock reconvergence credit that a port path gets for the part of the tree
 that it shares with the reference register. That register is found at each
-corner anew, and the credit depends on where it sits in the tree. In run r7
-a single file for both corners, with any of the three registers tried,
-differed from the sign-off constraints by 5 to 9 ps in the worst port slack
-at one corner, so each mode has one file per corner. The reference pins are
-instance pins of the delivered netlist, and each file reads in a timer with
-the netlist and SPEF alone. Sign-off's own timer finds its reference
-registers on its own delay calculation, so its port slacks can differ from
-those of the hand-off files by the difference between the two timers.
+corner anew, and the credit depends on where it sits in the tree. In run r8
+the nearest register of each clock differed between SS and FF, so each
+mode has one file per corner. The files of the shift mode name the same
+pins as those of the functional mode at the same corner:
+
+=====  ==============================================  =====================================================
+Clock  Reference pin at SS (run r8)                    Reference pin at FF (run r8)
+=====  ==============================================  =====================================================
+clk    ``u_polar.node16[2][73]$_DFFE_PP_/CLK``          ``u_dmrs.u_multiplier.imag_real_high[14]$_DFF_P_/CLK``
+hclk   ``u_desc_fifo.storage[0][231]$_DFFE_PP_/CLK``    ``u_desc_fifo.storage[0][234]$_DFFE_PP_/CLK``
+=====  ==============================================  =====================================================
+
+The reference pins are instance pins of the delivered netlist, and each
+file reads in a timer with the netlist and SPEF alone. Sign-off's own timer
+finds its reference registers on its own delay calculation, so its port
+slacks can differ from those of the hand-off files by the difference
+between the two timers. In run r8 that timer put the mean arrival of
+``clk`` at 337 ps (SS) and 200 ps (FF), and that of ``hclk`` at 187 ps and
+110 ps, with no port register more than 13.7 ps from the mean of its clock.
 
 Timing models
 -------------
@@ -157,10 +171,10 @@ The clock insertion delay that the models carry, from the clock pin to the
 register and macro clock pins, is:
 
 =====  ================  ================
-Clock  SS (run r7)       FF (run r7)
+Clock  SS (run r8)       FF (run r8)
 =====  ================  ================
-clk    331 to 376 ps     197 to 226 ps
-hclk   146 to 155 ps     92 to 98 ps
+clk    307 to 362 ps     180 to 223 ps
+hclk   149 to 159 ps     95 to 101 ps
 =====  ================  ================
 
 The scan chains are timed in the shift mode only, with the hand-off SDC of
@@ -280,18 +294,23 @@ Liberty  at SS and FF, the model's setup, hold, earliest and latest
 ``make handoff-selftest`` runs each check on a spoiled copy of its view and
 passes only where the check fails on the spoiled item.
 
-The views in this document were made from the layout of run r7 (commit
-b97a8da), on its 328.32 x 206.82 um die, and all five checks passed there
-with that die in place of the frozen one. The figures named as run r7's
-are to be replaced by those of the final layout. Until sign-off passes on
-the final layout, the README states that the block is not signed off and
-from which run the views come.
+The views in this document were made from the layout of run r8 (commit
+43ef17a), on the frozen 330.912 x 206.82 um die. Run r9 rebuilt the same
+layout from commit c003f1e with identical figures. In run r8 the LEF, GDS,
+netlist and SDC checks passed every item (8, 5, 5 and 16 items), and the
+Liberty check passed 31 of its 32 items. It failed the setup of the matrix
+stream at SS (``liberty ss mx setup``). At ``mx_prb[6]`` the block needs
+86.70 ps of setup and the model asks only 83.46 ps, so the SS model is
+optimistic there by 3.24 ps, more than the bound of 2% or 2 ps. The other
+105 setup arcs of the matrix stream at SS are within the bound. Because of
+this item no release was made. ``make handoff-selftest`` passed on the same
+views, with every check failing on its spoiled copy.
 
 Estimates
 ---------
 
 The SRAMs have typical views only and are derated by 10% in the block's
-timing. No port arc of the run r7 models passes through an SRAM, and the
+timing. No port arc of the run r8 models passes through an SRAM, and the
 Liberty check names any arc that does as an estimate. The minimum clock
 period in the models covers every path inside the block, the SRAMs' own
 included, so it is an estimate. So are the static drop and the power, which

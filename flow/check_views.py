@@ -494,6 +494,9 @@ def check_liberty(args):
     for corner, library, measured, constraints in args.corner:
         loads, port_clocks = read_constraints(constraints)
         model = model_arcs(library, loads)
+        folded = re.search(r"/\* (Setup, hold and clock-to-output tables .*?) \*/", pathlib.Path(library).read_text(), re.S)
+        if folded:
+            report.note(f"{corner}: {folded.group(1)}")
         block = read_block(measured)
         if not model or not block:
             report.item(f"{corner} timing", False, f"{len(model)} arcs in the model, {len(block)} timed in the block")

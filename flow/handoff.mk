@@ -49,11 +49,25 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF)/$(TOP)_func_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(corner).sdc)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views_$(corner).sdc $(HANDOFF_WORK)/writer_$(corner).lib \
+  $(HANDOFF_WORK)/model_omit.$(corner).tsv)
 
-$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/views_%.sdc flow/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/views_$*.sdc $(HANDOFF_RUN) -log $(HANDOFF_WORK)/views_$*.log flow/views.tcl > /dev/null \
+$(HANDOFF_WORK)/writer_%.lib: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/views_%.sdc flow/views.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(HANDOFF_WORK)/views_$*.sdc VIEW_OUT=$@ $(HANDOFF_RUN) -log $(HANDOFF_WORK)/views_$*.log flow/views.tcl > /dev/null \
 	  || (tail -20 $(HANDOFF_WORK)/views_$*.log; exit 1)
+
+# The kit's full and half adders have timing arcs from one output to another, which the flow's timer
+# counts and the model writer leaves out. The model is raised by what they add to the block's own
+# timing, read with and without them (flow/model_fold.py says how).
+MODEL_OMITTED_ARCS := */FAx1_ASAP7_75t_* CON SN */HAxp5_ASAP7_75t_* CON SN
+KIT_CORNER_LIBS = $(wildcard $(LIB_DIR)/*_$(1)_nldm_*)
+
+$(HANDOFF)/$(TOP)_%.lib: $(HANDOFF_WORK)/writer_%.lib $(HANDOFF_WORK)/model.%.tsv $(HANDOFF_WORK)/model_omit.%.tsv flow/model_fold.py
+	$(PYTHON) flow/model_fold.py --model $< --with-arcs $(HANDOFF_WORK)/model.$*.tsv.edges \
+	  --without-arcs $(HANDOFF_WORK)/model_omit.$*.tsv.edges --omitted '$(MODEL_OMITTED_ARCS)' \
+	  --kit-libs $(call KIT_CORNER_LIBS,$(if $(filter ss,$*),SS,FF)) --out $@ > $(HANDOFF_WORK)/fold_$*.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/fold_$*.log; exit 1)
+	tail -1 $(HANDOFF_WORK)/fold_$*.log
 
 $(HANDOFF)/$(TOP).gds: $(RESULTS)/6_final.gds flow/handoff_gds.py | $(HANDOFF_WORK)
 	$(PYTHON) flow/handoff_gds.py --gds $< --out $@ --platform $(PLATFORM_DIR) --top $(TOP) > $(HANDOFF_WORK)/gds.log 2>&1 \
@@ -77,6 +91,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 $(HANDOFF_WORK)/model.%.tsv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/views_%.sdc flow/handoff_model.tcl
 	CHECK_CORNER=$* CHECK_SPEF=$(HANDOFF)/$(TOP)_$*.spef CHECK_SDC=$(HANDOFF_WORK)/views_$*.sdc CHECK_OUT=$@ \
 	  $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model.$*.log flow/handoff_model.tcl > /dev/null || (tail -20 $(HANDOFF_WORK)/model.$*.log; exit 1)
+
+$(HANDOFF_WORK)/model_omit.%.tsv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/views_%.sdc flow/handoff_model.tcl
+	CHECK_CORNER=$* CHECK_SPEF=$(HANDOFF)/$(TOP)_$*.spef CHECK_SDC=$(HANDOFF_WORK)/views_$*.sdc CHECK_OUT=$@ \
+	  CHECK_OMIT='$(MODEL_OMITTED_ARCS)' $(HANDOFF_RUN) -log $(HANDOFF_WORK)/model_omit.$*.log flow/handoff_model.tcl > /dev/null \
+	  || (tail -20 $(HANDOFF_WORK)/model_omit.$*.log; exit 1)
 
 # view checks
 handoff-lef: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v

@@ -45,6 +45,20 @@ dict for {port setting} $port_clocks {
 }
 read_spef $::env(CHECK_SPEF)
 
+# With CHECK_OMIT set, the timing arcs between two outputs of one cell (FROM and TO pins of the
+# listed library cells) are left out, as the model writer leaves them out. The model is then raised
+# by the difference between the two readings of the block (flow/model_fold.py).
+if {[info exists ::env(CHECK_OMIT)] && $::env(CHECK_OMIT) ne ""} {
+  foreach {pattern from to} $::env(CHECK_OMIT) {
+    set cells [get_lib_cells -quiet $pattern]
+    if {![llength $cells]} {
+      error "no library cell matches $pattern"
+    }
+    set_disable_timing -from $from -to $to $cells
+    puts "left out: $from to $to of [llength $cells] library cells $pattern"
+  }
+}
+
 # A port with delays against two clocks is timed against one at a time, because the model gives
 # each clock its own arcs and a crossing from the other would count into them.
 proc time_against {port direction clock} {
@@ -77,7 +91,22 @@ proc worst {side args} {
   return [list $worst $macro]
 }
 
+# worst slack for each edge at the port, for the model's rise and fall tables
+proc edges {out port clock kind side direction value_of} {
+  foreach edge {rise fall} {
+    if {$direction eq "input"} {
+      lassign [worst $side -${edge}_from [get_ports $port] -to [get_clocks $clock]] slack
+    } else {
+      lassign [worst $side -${edge}_to [get_ports $port]] slack
+    }
+    if {$slack ne ""} {
+      puts $out "$port\t$clock\t$kind\t$edge\t[format %.3f [apply $value_of $slack]]"
+    }
+  }
+}
+
 set out [open $::env(CHECK_OUT) w]
+set edge_out [open $::env(CHECK_OUT).edges w]
 dict for {port setting} $port_clocks {
   if {[dict get $setting direction] ne "input"} continue
   foreach clock [dict get $setting clocks] {
@@ -91,6 +120,8 @@ dict for {port setting} $port_clocks {
     if {$hold ne ""} {
       puts $out "$port\t$clock\thold\t[format %.3f [expr {-$hold}]]\t$hold_macro"
     }
+    edges $edge_out $port $clock setup max input [list slack "expr {$period - \$slack}"]
+    edges $edge_out $port $clock hold min input {slack {expr {-$slack}}}
   }
 }
 
@@ -111,6 +142,8 @@ dict for {port setting} $port_clocks {
     if {$hold ne ""} {
       puts $out "$port\t$clock\tearliest\t[format %.3f $hold]\t$hold_macro"
     }
+    edges $edge_out $port $clock latest max output [list slack "expr {$period - \$slack}"]
+    edges $edge_out $port $clock earliest min output {slack {expr {$slack}}}
   }
 }
 
@@ -129,3 +162,4 @@ foreach clock [all_clocks] {
   puts $out "$name\t$name\tinsertion_max\t[format %.3f $late]\t0"
 }
 close $out
+close $edge_out

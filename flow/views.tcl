@@ -7,4 +7,4 @@ read_views [list [dict get {ss slow ff fast} $corner]]
 read_db $results/6_final.odb
 read_sdc $::env(VIEW_SDC)
 read_spef $handoff/${top}_$corner.spef
-write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner $::env(VIEW_OUT)

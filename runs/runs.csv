@@ -16,3 +16,4 @@ r7,2026-12-23,b97a8da,whole sign-off (make signoff),0.044,0.000,0.011,0,0,171250
 r8,2026-12-23,43ef17a,final (flow timing by mode and corner),0.042,0.000,0.010,0,0,171166,25944,r8_closure.rst
 r8,2026-12-23,43ef17a,whole sign-off (make signoff-record),0.042,0.000,0.010,0,0,171166,25944,r8_closure.rst
 r9,2026-12-23,c003f1e,whole sign-off (make signoff on a clean checkout),0.042,0.000,0.010,0,0,171166,25944,r9_clean_compare.rst
+r10,2026-12-23,b028caf,release 1.0 (make signoff and signoff run --release on a clean checkout),0.042,0.000,0.010,0,0,171166,25944,r10_release_1_0.rst

@@ -58,11 +58,11 @@ Ports                                    Edge    Layer
 
 Every signal pin touches its edge. The pin placer sets the order along each
 edge, so the LEF of the final layout is the reference for positions. In the
-views of run r8 the pins stood as follows, measured from the south-west
-corner:
+views of release 1.0 (run r10, the layout of run r8 rebuilt unchanged) the
+pins stood as follows, measured from the south-west corner:
 
 ======  =======================================================================
-Edge    Order (run r8)
+Edge    Order (release 1.0)
 ======  =======================================================================
 west    ``rst_n`` at 62 um, ``clk`` at 84 um, ``re_tag`` from 93 to 95 um,
         ``re_valid``, ``re_ready``, ``re_first``, ``re_last``, ``mx_prb``,
@@ -92,8 +92,8 @@ pitch of 10.8 um. The SoC's M8 straps must cross them with vias at every
 crossing. The block's static drop of at most 3% per rail (21 mV at 0.70 V)
 was planned with the block fed only at those crossings, with one M8 strap
 per net every 20 um, and sign-off analyses it with the same feed points. A
-coarser M8 pitch invalidates that result. In run r8 the worst drop was
-1.08% (7.53 mV), an estimate. The drop of the SoC's own mesh, from the bumps
+coarser M8 pitch invalidates that result. In release 1.0 (run r10) the worst
+drop was 1.08% (7.53 mV), an estimate. The drop of the SoC's own mesh, from the bumps
 to the block's M7 pins, is not part of the block's 3% and must be budgeted
 by the SoC on top of it.
 
@@ -133,13 +133,13 @@ timer. A reference pin was chosen over numbers against the clock because a
 number holds the mean arrival of one corner only, and because it loses the
 clock reconvergence credit that a port path gets for the part of the tree
 that it shares with the reference register. That register is found at each
-corner anew, and the credit depends on where it sits in the tree. In run r8
+corner anew, and the credit depends on where it sits in the tree. In release 1.0
 the nearest register of each clock differed between SS and FF, so each
 mode has one file per corner. The files of the shift mode name the same
 pins as those of the functional mode at the same corner:
 
 =====  ==============================================  =====================================================
-Clock  Reference pin at SS (run r8)                    Reference pin at FF (run r8)
+Clock  Reference pin at SS (release 1.0)               Reference pin at FF (release 1.0)
 =====  ==============================================  =====================================================
 clk    ``u_polar.node16[2][73]$_DFFE_PP_/CLK``          ``u_dmrs.u_multiplier.imag_real_high[14]$_DFF_P_/CLK``
 hclk   ``u_desc_fifo.storage[0][231]$_DFFE_PP_/CLK``    ``u_desc_fifo.storage[0][234]$_DFFE_PP_/CLK``
@@ -149,7 +149,7 @@ The reference pins are instance pins of the delivered netlist, and each
 file reads in a timer with the netlist and SPEF alone. Sign-off's own timer
 finds its reference registers on its own delay calculation, so its port
 slacks can differ from those of the hand-off files by the difference
-between the two timers. In run r8 that timer put the mean arrival of
+between the two timers. In release 1.0 that timer put the mean arrival of
 ``clk`` at 337 ps (SS) and 200 ps (FF), and that of ``hclk`` at 187 ps and
 110 ps, with no port register more than 13.7 ps from the mean of its clock.
 
@@ -167,15 +167,34 @@ given with ``-through`` or ``-to`` are not in the models, so a port that
 such an exception bounds is held in the model to the plain timing of its
 clock.
 
+The kit's full and half adders have timing arcs from one output to the
+other (``CON`` to ``SN``). The place-and-route tool's timer counts them, but
+its model writer leaves them out, which made the model faster than the
+block at every port whose worst path runs through such an arc. ``make
+handoff`` therefore times the block twice at each corner, with and without
+those arcs, and shifts each affected setup, hold or clock-to-output table
+of the written model by the difference, so that the model is never faster
+than the block (``flow/model_fold.py``; a comment at the head of each model
+says so). In release 1.0 that raised the rising setup of ``mx_prb[0]`` to
+``mx_prb[6]`` by 9.82 ps at SS and 2.16 ps at FF, and their falling setup
+by 0.76 ps at SS; no other table changed. The sign-off timer leaves the
+same arcs out (it suppresses the warning that it drops them), and so may
+the SoC's timer: its flat timing of those seven ports can then read up to
+9.8 ps better than the model. The block's own final timing, which counts
+the arcs, met every mode and corner within 3.0 ps of sign-off's slacks.
+
 The clock insertion delay that the models carry, from the clock pin to the
 register and macro clock pins, is:
 
-=====  ================  ================
-Clock  SS (run r8)       FF (run r8)
-=====  ================  ================
-clk    307 to 362 ps     180 to 223 ps
-hclk   149 to 159 ps     95 to 101 ps
-=====  ================  ================
+=====  ====================  ====================
+Clock  SS (release 1.0)      FF (release 1.0)
+=====  ====================  ====================
+clk    307.2 to 361.8 ps     180.0 to 223.1 ps
+hclk   149.0 to 158.8 ps     95.0 to 101.3 ps
+=====  ====================  ====================
+
+The view check found each of these equal to the block's own insertion
+delay on the routed database with SPEF (0.00 ps difference, run r10).
 
 The scan chains are timed in the shift mode only, with the hand-off SDC of
 that mode against the netlist and SPEF. ``rst_n`` and ``hresetn`` have
@@ -294,23 +313,26 @@ Liberty  at SS and FF, the model's setup, hold, earliest and latest
 ``make handoff-selftest`` runs each check on a spoiled copy of its view and
 passes only where the check fails on the spoiled item.
 
-The views in this document were made from the layout of run r8 (commit
-43ef17a), on the frozen 330.912 x 206.82 um die. Run r9 rebuilt the same
-layout from commit c003f1e with identical figures. In run r8 the LEF, GDS,
-netlist and SDC checks passed every item (8, 5, 5 and 16 items), and the
-Liberty check passed 31 of its 32 items. It failed the setup of the matrix
-stream at SS (``liberty ss mx setup``). At ``mx_prb[6]`` the block needs
-86.70 ps of setup and the model asks only 83.46 ps, so the SS model is
-optimistic there by 3.24 ps, more than the bound of 2% or 2 ps. The other
-105 setup arcs of the matrix stream at SS are within the bound. Because of
-this item no release was made. ``make handoff-selftest`` passed on the same
-views, with every check failing on its spoiled copy.
+Release 1.0 is commit b028caf (tag ``v1.0``). Its views were made in run
+r10 on a clean checkout of that commit, from the layout that ``make
+signoff`` rebuilt there (the layout of run r8, unchanged), on the frozen
+330.912 x 206.82 um die. ``make signoff`` ended in SIGNOFF PASS with every
+own check passing, ``make handoff`` passed all 66 items of the five view
+checks (LEF 8, GDS 5, netlist 5, SDC 16, Liberty 32), and ``signoff run
+--release`` ended in SIGNOFF PASS with nothing open
+(``runs/r10_release_1_0.rst``). The SDC files gave the sign-off
+constraints' worst port slacks to 0.00 ps in both modes at SS and FF. The
+largest model difference was 1.46 ps, at the latest clock-to-output of
+``hrdata[1]`` at SS; that of the matrix-stream setup at SS, which failed by
+3.24 ps before the model correction (run r9), was 0.24 ps. ``make
+handoff-selftest`` passed in the same clone, each check failing on its
+spoiled view.
 
 Estimates
 ---------
 
 The SRAMs have typical views only and are derated by 10% in the block's
-timing. No port arc of the run r8 models passes through an SRAM, and the
+timing. No port arc of the release 1.0 models passes through an SRAM, and the
 Liberty check names any arc that does as an estimate. The minimum clock
 period in the models covers every path inside the block, the SRAMs' own
 included, so it is an estimate. So are the static drop and the power, which

@@ -99,7 +99,7 @@ Offset   Name          Type  Function
 0x000    ID            RO    0x47505543
 0x004    STATUS        RO    [1:0] descriptors queued; [2] core in reset; [3] core idle;
                              [4] code-map transfer pending; [5] re_error (sticky until rst_n);
-                             [31:16] code map busy flags
+                             [6] desc_error (sticky until hresetn); [31:16] code map busy flags
 0x040    DESC0..12     RW    descriptor words 0 to 12 of the next queue slot (0x040 + 4w)
 0x080    DESC_PUSH     WO    queues the descriptor (any write data)
 0x100    CMAP0..7      RW    code-map word staging, bits 32i+31:32i at 0x100 + 4i
@@ -107,9 +107,11 @@ Offset   Name          Type  Function
 =======  ============  ====  =====================================================================
 
 ERROR cases: a write to DESC words or DESC_PUSH with two descriptors queued;
-DESC_PUSH or CMAP_WRITE while the core is in reset; CMAP_WRITE to a busy
+DESC_PUSH or CMAP_WRITE while the core is in reset; DESC_PUSH of a
+descriptor outside its ranges (see Descriptor ranges); CMAP_WRITE to a busy
 map; a write to CMAP words or CMAP_WRITE while a code-map transfer is
-pending. An ERROR write changes nothing.
+pending. An ERROR write changes nothing, except that a DESC_PUSH refused for
+its ranges sets STATUS[6].
 
 The descriptor queue holds two descriptors besides the occasion being
 received. A descriptor leaves the queue when its occasion's first RE is
@@ -131,7 +133,7 @@ Word   Bits     Field
 =====  =======  ===============================================================
 0      7:0      tag
 0      8        format (0: format 2, 1: format 3)
-0      11:9     nPRB (1 to 4)
+0      11:9     nPRB (1 to 4; format 3: 1, 2 or 4)
 0      23:16    first PRB (0 to 255; the first PRB plus nPRB is at most 256)
 0      24       new_matrices
 0      31:28    code map
@@ -154,9 +156,65 @@ Word   Bits     Field
                 q_d in bits 29:24
 =====  =======  ===============================================================
 
-The descriptor is 13 words; DESC words 0 to 12 sit at 0x040 to 0x070. The
-block checks no field; a descriptor outside these ranges gives an
-undefined report but never stops the block.
+The descriptor is 13 words; DESC words 0 to 12 sit at 0x040 to 0x070.
+
+Descriptor ranges
+-----------------
+
+Since release 1.1 every DESC_PUSH of 32 bits checks words 0 and 1 of the
+slot that it queues against the rules below. A descriptor that breaks any
+rule is refused: the push gets the two-cycle ERROR response, queues nothing,
+marks no code map busy, and sets STATUS[6] (desc_error). desc_error stays
+set until hresetn; rst_n leaves it alone. The occasion of a refused
+descriptor then arrives with no matching descriptor and is dropped by the
+tag check, with STATUS[5], as for any lost descriptor: its first RE waits
+with re_ready low until a descriptor is queued, and its REs are dropped when
+that descriptor's tag differs.
+
+==============  ===================================  ==============================
+Field           Format 2                             Format 3
+==============  ===================================  ==============================
+nPRB            1 to 4                               1, 2 or 4
+first PRB       first PRB + nPRB at most 256         first PRB + nPRB at most 256
+symbols         1 or 2                               4 to 14
+DMRS symbols    not checked                          1, 2 or 4
+A               3 to 53                              3 to 53
+log2 N          polar (A >= 12): 5 to 9              polar (A >= 12): 5 to 9
+mode            polar (A >= 12): 0, 1 or 2           polar (A >= 12): 0, 1 or 2
+==============  ===================================  ==============================
+
+For Reed-Muller payloads (A <= 11) log2 N, mode and T are not checked,
+because the Reed-Muller path does not read them. Format 3 is refused on
+3 PRBs because the scheduler configures it on 1, 2 or 4 PRBs only. tag,
+format, new_matrices and code map use every value of their bits. T, E,
+hshift, zshift, llrshift and words 2 to 12 are not checked: the shifts use
+every value of their bits, and E, T and the scrambling and DMRS words must
+agree with the checked fields as the specification derives them, which the
+block does not recompute. A descriptor whose fields are in range but
+disagree in that way gives an undefined report but never stops the block.
+
+The check reads the words that the push queues, including a DESC word
+written by the transfer just before the push, whose data phase is the
+push's address phase. Bits of words 0 and 1 outside the fields are ignored.
+A push is refused by the first of these that applies, and only the last
+sets desc_error:
+
+1. a size other than 32 bits,
+2. two descriptors queued, because the DESC words then belong to a queued
+   descriptor,
+3. the core in reset (STATUS[2]), because the reset moves the next slot
+   back to slot 0 at a time that software cannot see,
+4. a field out of range.
+
+The push is decided in its address phase and takes effect only when it
+completes with OKAY, so a refused push changes neither STATUS[1:0] nor the
+busy flags. A read of DESC_PUSH returns 0 and is never checked.
+
+Software must not send the matrices of a refused descriptor, because
+matrices are taken in queue order by the descriptors that announce them. A
+refused descriptor may be corrected and pushed again only while no later
+descriptor has been queued, because occasions are paired with descriptors
+in queue order.
 
 Resets
 ------
@@ -173,13 +231,13 @@ rst_n alone          Every occasion in the core is lost without a report. The de
                      is emptied on both sides. A pending code-map transfer is dropped and
                      STATUS[4] falls. Every code map becomes free. re_ready and mx_ready are low
                      during the reset and for 4 clk cycles after. DESC_PUSH and CMAP_WRITE get
-                     ERROR while the core is in reset (STATUS[2]).
+                     ERROR while the core is in reset (STATUS[2]). STATUS[6] is kept.
 hresetn alone        The descriptor queue is emptied on both sides and queued descriptors are
                      lost; occasions already being received or decoded finish and report.
                      The register staging is not cleared. All code maps read busy until the
                      core reports idle (STATUS[3]). A pending code-map transfer is either
-                     written whole or dropped.
-both                 As rst_n, and the AHB side starts empty.
+                     written whole or dropped. STATUS[6] is cleared.
+both                 As rst_n, and the AHB side starts empty. STATUS[6] is cleared.
 ===================  ==========================================================================
 
 After either reset the next queue slot is slot 0, whose words are those
@@ -201,6 +259,8 @@ matrix writes for a later descriptor    held only for PRBs of earlier occasions;
                                         descriptor that they belong to
 code-map write and decoder              a write to a busy map gets ERROR; a write to a free map waits
                                         for the decoder's reads, which have priority
+DESC word write and DESC_PUSH back to   the push checks the word as written in the write's data
+back                                    phase, whether that word brings it into range or out of it
 descriptor push and hresetn             the push is either queued whole or lost with the queue
 descriptor push and rst_n               ERROR while STATUS[2] shows the core in reset; a push
                                         accepted just before rst_n is lost

@@ -403,3 +403,74 @@ found +49.0 ps of slack on the loop's 515 registers. If a placement shows
 the loop failing, the remedies in order are lower threshold voltage cells
 on the loop within the 32% SLVT limit, then merging the penalty addition
 into the comparison as one three-operand compare.
+
+Engineering change orders
+-------------------------
+
+A change to a released block is made as an engineering change order (ECO)
+on that release's routed database. The released RTL, bench, constraints and
+flow scripts stay as they are, so that ``make`` still rebuilds the released
+database and its figures. An RTL or bench change is a patch in ``eco/``,
+which ``make`` applies to a copy under the build folder. The ECO itself is a
+scripted flow stage that starts from the released ``6_final.odb``, and it has
+a sign-off configuration of its own with the same limits, a frozen table and
+its own targets (Geranium-PUCCH specification, Release 1.1 change).
+
+The released layout has no spare cells, so no ECO here is metal-only. New
+cells take free sites, which hold fill and decap cells in the released
+layout, and every base layer under them changes.
+
+ECO 1: descriptor range check (release 1.1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change refuses a DESC_PUSH whose descriptor is out of range and adds
+STATUS[6] (Geranium-PUCCH interface specification, Descriptor ranges). A
+push takes effect only in its data phase and only with an OKAY response,
+through the registered response, so the queue pointer and the busy flags
+need no change. The ECO touches the AHB register file only:
+
+=============================  ==================================================================
+Item                           Change
+=============================  ==================================================================
+``u_regs.desc_error``          new register, reset by the synchronized hresetn, set by a refusal
+``u_regs.response``            next state also takes the range check
+``u_regs.ready``               next state also takes the range check
+``hrdata[6]``                  reads ``u_regs.desc_error`` in STATUS
+range check                    new logic that reads words 0 and 1 of the next queue slot from
+                               the existing ``u_desc_fifo.storage`` registers, with the DESC
+                               word in its data phase forwarded from ``hwdata``
+=============================  ==================================================================
+
+The stage runs in this order:
+
+1. Synthesis of the patched RTL, with the release's script, libraries and
+   constraints.
+2. The fan-in cones of the changed registers and outputs above are copied
+   from that netlist into the released database. A cone ends at a register,
+   a macro or an input port, whose net is found in the database by the
+   register's or the port's name. Gate and net names are new. hrdata is a
+   read multiplexer of registers, not a register, so its bit 6 is taken as
+   an output cone.
+3. The changed registers' D pins and the output are connected to the new
+   cones. Gates of their old cones that are then left without a load are
+   removed, repeatedly until none is left. Gates that the old cones share
+   with unchanged logic keep their loads and stay.
+4. The new cells are placed in free sites beside ``u_regs``, with every
+   unchanged cell locked. The fill and decap cells of those sites are
+   removed first and the gaps are filled again afterwards.
+5. The new register becomes a scan flop on the clock leaf net of
+   ``u_regs.response``, which no clock gate drives, and is inserted into
+   the hclk scan chain (chain 15) between the two consecutive chain flops
+   nearest to it. Chain 15 grows by one flop, which the scan shift check
+   and the integration notes give. The block has no ATPG patterns to
+   regenerate.
+6. Only nets whose pins changed are routed again, incrementally, after
+   setup and hold repair that may add buffers to the new nets only.
+7. Parasitics are extracted, every mode is timed at every corner, and the
+   GDS is written, as in the release flow. The ECO's sign-off configuration
+   then runs every check of the release, DRC, LVS, antennas and IR drop
+   included, because every base layer under the new cells changes.
+
+The ECO netlist is proved equal to the patched RTL by the equivalence
+checker, as the release's netlist is to its RTL. The bench, coverage and
+mutants run on the patched design.

@@ -357,3 +357,32 @@ workload (format 3, 4 PRBs, 14 symbols of which 2 are DMRS, N = 512) an
 occasion is 672 REs or 3,360 cycles, and the decoder is busy for
 136 + 2 x 1,428 = 2,992 cycles of them, so REs are accepted without a stall
 and the rate is 500 cycles per 100 REs.
+
+Release 1.1 change
+------------------
+
+Release 1.1 refuses a DESC_PUSH whose descriptor is out of range and
+reports the refusal in STATUS[6] (Geranium-PUCCH interface specification,
+Descriptor ranges). Every other behaviour, and every figure above, is that
+of release 1.0. The change is made as an ECO on the routed layout of release
+1.0 (Geranium-PUCCH physical and clocking plan, Engineering change orders),
+and the ECO is signed off against these targets as well as against the
+block's limits:
+
+===========================================  ==========================================
+Item                                         Target
+===========================================  ==========================================
+ports, pin shapes, pin order, die and core   as in release 1.0
+cells added                                  at most 600
+cells removed                                at most 120, each of them named
+cells resized                                none
+cells of release 1.0 moved                   none
+clock tree                                   as in release 1.0, plus ``u_regs.desc_error``
+setup and hold, clk and hclk                 met in func and shift at every corner
+===========================================  ==========================================
+
+The counts leave room above the first run of the ECO, which added 430
+cells (429 gates of the new cones and the new register) and removed 73
+gates of the old cones. The new cones hold their own copy of the address
+decode and the queue and busy logic that they read, because a cone is
+copied whole down to registers and ports.

@@ -144,11 +144,13 @@ ci:
 # comparing run follows once it is committed.
 # Six cores kept the whole run of the r2 layout at about 31 GB.
 SIGNOFF_JOBS ?= 6
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out build/signoff/$(TOP)
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)
 
+# release 1.0 and then ECO 1 on its layout (flow/eco.mk); both run whole even when the first fails
 signoff: gds
-	$(SIGNOFF_RUN)
-	$(MAKE) own-checks
+	@status=0; $(SIGNOFF_RUN) || status=1; $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
 
 signoff-record: gds
 	$(SIGNOFF_RUN) --record
@@ -203,7 +205,7 @@ $(REPORTS)/6_final.%.slack: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scrip
 SLACK_BOUND_PS := 5
 own-agreement: scripts/slack_agreement.py
 	$(MAKE) --no-print-directory -j 6 THREADS=2 $(foreach mc,$(MODE_CORNERS),$(REPORTS)/6_final.$(mc).slack)
-	$(PYTHON) scripts/slack_agreement.py --signoff build/signoff/$(TOP)/report.json --reports $(REPORTS) \
+	$(PYTHON) scripts/slack_agreement.py --signoff $(SIGNOFF_OUT)/report.json --reports $(REPORTS) \
 	  --bound $(SLACK_BOUND_PS)
 
 # cells that the layout flow added, by kind
@@ -268,3 +270,4 @@ clean:
 FORCE:
 
 include flow/handoff.mk
+include flow/eco.mk

@@ -1,0 +1,129 @@
+# ECO 1 on the release 1.0 layout: the descriptor range check of release 1.1
+# The release's sources stay as they are. The patches are applied to a copy, which is synthesized
+# and brought into the release's routed database by the stages below.
+ECO := eco
+ECO_NAME := $(TOP)_eco
+ECO_BUILD := build/$(ECO_NAME)
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_SRC := build/eco/src
+ECO_DESIGN := build/eco/design.json
+ECO_RTL_LIST := build/eco/rtl_files.txt
+ECO_PATCHES := $(ECO)/rtl.patch $(wildcard $(ECO)/bench.patch)
+ECO_CHANGES := $(ECO)/changes.txt
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
+# instance and net names of the change start with this
+ECO_PREFIX := eco1
+# the hclk chain, which the new register joins, and the register whose clock leaf it takes
+ECO_SCAN_CHAIN := 15
+ECO_CLOCK_FROM := u_regs.response
+
+# The ECO's own rules are left out where the release's rules run on the ECO's build folder.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+.PHONY: eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency \
+  eco-except eco-except-check
+
+$(ECO_REPORTS):
+	mkdir -p $@
+
+# patched copy of the rtl, bench and test cases
+$(ECO_DESIGN): $(ECO_PATCHES) flow/eco_source.py design.json $(RTL_FILES) $(shell find tb tests -type f 2>/dev/null)
+	$(PYTHON) flow/eco_source.py --out $(ECO_SRC) --design $@ --rtl-list $(ECO_RTL_LIST) $(ECO_PATCHES)
+
+eco-source: $(ECO_DESIGN)
+
+# synthesis of the patched rtl, with the release's script, libraries and constraints
+$(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) FORCE
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$$(cat $(ECO_RTL_LIST))" synth
+
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+# cones of the changed registers and outputs in the new netlist
+$(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/1_synth.v $(ECO_CHANGES) flow/eco_cones.py | $(ECO_REPORTS)
+	$(PYTHON) flow/eco_cones.py --netlist $< --changes $(ECO_CHANGES) --out $@
+
+# stages on the released routed database, each saved
+ECO_RUN = RESULTS=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) ECO_START=$(RESULTS)/6_final.odb ECO_PREFIX=$(ECO_PREFIX) \
+  $(TIMEOUT) $(PNR_RUN)
+
+$(ECO_BUILD)/7_1_eco_netlist.inputs: $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_cones.tcl FORCE | $(ECO_REPORTS)
+	$(STAMP) $@ $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_cones.tcl $(RESULTS)/3_2_scan_stitch.chains flow/eco_netlist.tcl \
+	  $(FLOW_COMMON) -- $(ECO_SCAN_CHAIN) $(ECO_CLOCK_FROM) $(ECO_PREFIX)
+
+$(ECO_BUILD)/7_1_eco_netlist.odb: $(ECO_BUILD)/7_1_eco_netlist.inputs
+	ECO_CONES=$(ECO_BUILD)/eco_cones.tcl ECO_CHAINS_IN=$(RESULTS)/3_2_scan_stitch.chains \
+	  ECO_CHAINS_OUT=$(ECO_BUILD)/3_2_scan_stitch.chains ECO_SCAN_CHAIN=$(ECO_SCAN_CHAIN) ECO_CLOCK_FROM=$(ECO_CLOCK_FROM) \
+	  ECO_CHANGES_OUT=$(ECO_REPORTS)/7_1_eco_netlist.changes \
+	  $(ECO_RUN) -log $(ECO_REPORTS)/7_1_eco_netlist.log flow/eco_netlist.tcl > /dev/null \
+	  || (tail -30 $(ECO_REPORTS)/7_1_eco_netlist.log; exit 1)
+
+$(ECO_BUILD)/7_2_eco_route.inputs: $(ECO_BUILD)/7_1_eco_netlist.odb FORCE
+	$(STAMP) $@ $< flow/eco_route.tcl flow/cell_v1.py $(FLOW_COMMON)
+
+$(ECO_BUILD)/7_2_eco_route.odb: $(ECO_BUILD)/7_2_eco_route.inputs
+	ECO_CHANGES=$(ECO_REPORTS)/7_1_eco_netlist.changes $(ECO_RUN) -log $(ECO_REPORTS)/7_2_eco_route.log flow/eco_route.tcl > /dev/null \
+	  || (tail -30 $(ECO_REPORTS)/7_2_eco_route.log; exit 1)
+
+# The final database takes the release's names, so that the release's extraction, GDS, timing
+# and checks read it unchanged. Their outputs are removed with it, since those rules are kept
+# from remaking the database itself.
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.odb flow/eco_final.tcl
+	rm -f $(ECO_BUILD)/6_final.* $(ECO_REPORTS)/6_final.*
+	$(ECO_RUN) -log $(ECO_REPORTS)/7_3_eco_final.log flow/eco_final.tcl > /dev/null \
+	  || (tail -30 $(ECO_REPORTS)/7_3_eco_final.log; exit 1)
+	cp $(REPORTS)/2_1_floorplan.json $(ECO_REPORTS)/
+
+# the release's rules, on the ECO's database
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
+  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/1_synth.v
+
+eco: $(ECO_BUILD)/6_final.odb
+	$(ECO_MAKE) $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.gds
+
+# equivalence of the ECO's routed netlist with the patched rtl
+$(ECO_BUILD)/equiv.pass: $(ECO_BUILD)/6_final.odb tools/equiv.py
+	rm -f $@
+	$(TIMEOUT) $(EQUIV_RUN) --top $(TOP) --netlist $(ECO_BUILD)/6_final.v --reference $(ECO_BUILD)/1_synth.ref.v \
+	  --libs $(SYNTH_LIBS) --stages $(ECO_BUILD)/synth_stages --via $(ECO_BUILD)/1_synth.v --work $(ECO_BUILD)/equiv \
+	  --threads $(THREADS) > $(ECO_REPORTS)/equiv.log 2>&1 \
+	  || (tail -20 $(ECO_REPORTS)/equiv.log; exit 1)
+	touch $@
+
+eco-equiv: $(ECO_BUILD)/equiv.pass
+
+# the bench on the patched copy, and the latency figures of its logs
+eco-bench: $(ECO_DESIGN)
+	SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tests/run_bench.sh
+
+eco-latency: scripts/report_latency.py
+	$(PYTHON) scripts/report_latency.py --logs $(ECO_SRC)/build/tb/logs --limit 3500
+
+# the frozen check's list of removed cells, kept in the ECO's configuration
+ECO_EXCEPT = $(PYTHON) flow/eco_except.py $(ECO_REPORTS)/7_1_eco_netlist.changes $(ECO_SIGNOFF_CONFIG) \
+  --register 'u_regs.desc_error*'
+
+eco-except: $(ECO_BUILD)/7_1_eco_netlist.odb
+	$(ECO_EXCEPT)
+
+eco-except-check: $(ECO_BUILD)/7_1_eco_netlist.odb
+	$(ECO_EXCEPT) --check
+
+# the release's own checks of the layout, on the ECO's, and the checks of the change
+ECO_LAYOUT_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-growth
+ECO_OWN_CHECKS := eco-except-check eco-equiv eco-bench eco-latency eco-layout-checks
+
+eco-layout-checks: eco
+	@status=0; for check in $(ECO_LAYOUT_CHECKS); do \
+	  $(ECO_MAKE) SIGNOFF_OUT=build/signoff/$(ECO_NAME) $$check || status=1; done; exit $$status
+
+eco-own-checks:
+	@status=0; for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  if [ $$status -ne 0 ]; then echo "ECO own checks: FAIL"; else echo "ECO own checks: PASS"; fi; exit $$status
+
+# sign-off of the ECO, whose frozen check compares it with the release's layout
+eco-signoff: eco
+	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D start=$(BUILD) \
+	  --out build/signoff/$(ECO_NAME) || status=1; \
+	  $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+
+endif

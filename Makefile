@@ -158,7 +158,8 @@ signoff-record: gds
 
 # checks that the sign-off command does not make
 # Every part runs, so that one failure does not hide the others, and the target fails if any did.
-OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-growth own-bench own-latency
+OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-agreement-selftest \
+  own-growth own-bench own-latency
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -207,6 +208,11 @@ own-agreement: scripts/slack_agreement.py
 	$(MAKE) --no-print-directory -j 6 THREADS=2 $(foreach mc,$(MODE_CORNERS),$(REPORTS)/6_final.$(mc).slack)
 	$(PYTHON) scripts/slack_agreement.py --signoff $(SIGNOFF_OUT)/report.json --reports $(REPORTS) \
 	  --bound $(SLACK_BOUND_PS)
+
+# The flow's timer counts the adders' output-to-output arcs that the sign-off's timer leaves out,
+# so own-agreement also fails on a negative flow slack; this shows it failing on one.
+own-agreement-selftest: scripts/agreement_selftest.py scripts/slack_agreement.py
+	$(PYTHON) scripts/agreement_selftest.py
 
 # cells that the layout flow added, by kind
 $(REPORTS)/6_final.growth.rpt: $(RESULTS)/6_final.odb scripts/cell_growth.py

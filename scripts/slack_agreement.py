@@ -2,7 +2,9 @@
 
 The flow's figures come from scripts/mode_timing.tcl (reports/6_final.MODE.CORNER.slack), the
 sign-off's from its report.json. Prints a table and one PASS or FAIL line per mode and corner,
-and exits 1 if any pair differs by more than the bound or any figure is missing.
+and exits 1 if any pair differs by more than the bound, if any of the flow's slacks is negative,
+or if any figure is missing. The flow's timer counts the adders' output-to-output arcs that the
+sign-off's timer leaves out, so the flow's own slack must be met as well.
 """
 import argparse
 import json
@@ -50,6 +52,7 @@ def main():
                 failed += 1
                 continue
             worst = 0.0
+            negative = [check for check in ("setup", "hold") if flow[check] < 0.0]
             for check in ("setup", "hold"):
                 key = f"{check}_slack_{mode}_{kit_corner}_ns"
                 if key not in figures:
@@ -63,6 +66,9 @@ def main():
             ok = worst <= args.bound
             failed += not ok
             print(f"{'PASS' if ok else 'FAIL'}  {mode} {corner}  largest difference {worst:.1f} ps, bound {args.bound:.0f} ps")
+            for check in negative:
+                print(f"FAIL  {mode} {corner}  the flow's {check} slack is negative ({flow[check]:.1f} ps)")
+                failed += 1
     print(f"slack agreement: {failed} failed")
     return 1 if failed else 0
 

@@ -270,3 +270,109 @@ Runs are those of ``runs/runs.csv``.
        top, and the plan a placement picture with each unit's cells in
        its own colour (``flow/layout_pictures.py``).
      - r8 pictures
+
+ECO 1, descriptor range check
+-----------------------------
+
+The specification's Descriptor ranges section and the plan of ECO 1 were
+reviewed before the RTL change, against the interface specification alone,
+by a reviewer who had no part in the change. Its cases were worked cycle by
+cycle on the AHB bus. The faults it showed, and what followed, are below.
+The cases that passed (back-to-back writes and pushes, full queue, resets,
+the first transfer after hresetn, code-map writes after a refusal, the RE
+stream of a refused occasion and the boundary of every rule) are each a case
+of the bench run ``descriptors``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 40 18
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - hrdata[6] was listed as an output, and outputs are said to come from
+       registers, so its cone would be a wire and the STATUS read would
+       keep the old multiplexer.
+     - medium
+     - None needed in the design: hrdata is a read multiplexer of
+       registers with no register behind it, so the output's cone is the
+       multiplexer itself. The plan now says so.
+     - ECO equivalence; ``descriptors`` (STATUS reads)
+   * - A refused push must leave the queue pointer, STATUS[1:0] and the
+       busy flags alone, which holds only if the release commits a push
+       through the registered response.
+     - medium
+     - The release commits a push in its data phase and only with OKAY, so
+       those registers need no change. The plan states it, and the
+       equivalence proof covers every register of the block.
+     - ECO equivalence; ``descriptors`` (STATUS[1:0] and busy flags after
+       each refusal)
+   * - Removing whole old cones would take gates that unchanged registers
+       share.
+     - medium
+     - Only gates left without a load after the new cones are connected
+       are removed, repeatedly until none is left.
+     - ECO equivalence; frozen check (73 named removals)
+   * - The nearest hclk leaf could sit behind a clock gate, so desc_error
+       would miss edges.
+     - medium
+     - desc_error takes the leaf net of ``u_regs.response``, and the ECO
+       stage stops if a clock gate drives it.
+     - ECO equivalence (clocks); frozen clock tree
+   * - Chain 15 grows by one flop, so existing scan patterns would shift.
+     - medium
+     - The block has no ATPG patterns. The chain list of the ECO is
+       written with the new flop, the scan shift check flushes every chain
+       of the ECO netlist, and the integration notes give the new length.
+       The new flop goes between the two nearest consecutive flops of
+       chain 15, which is on hclk alone.
+     - ECO scan shift check
+   * - Matrices sent for a refused descriptor with new_matrices are taken
+       by the next such descriptor.
+     - medium
+     - The interface says that software must not send them, because
+       matrices are taken in queue order. Not checked by the block.
+     - documents
+   * - A refused descriptor pushed again after a later one is paired with
+       the wrong occasions until a reset.
+     - medium
+     - The interface says a refused descriptor may be pushed again only
+       while no later one is queued. Not checked by the block.
+     - documents; ``descriptors`` (corrected push with nothing later)
+   * - In-range fields can still disagree (format 3 with as many DMRS as
+       symbols, polar payloads too long for N).
+     - medium
+     - No change. The rules check each field against its own range, as
+       the interface gives it. Disagreeing in-range fields keep the
+       release's rule: an undefined report, never a stop. Listed as open.
+     - not tested
+   * - A push during the core reset was checked, and the slot moves with
+       the reset at a time that software cannot see.
+     - low
+     - A push refused for the reset is not checked. The order of refusals
+       (size, full queue, core reset, range) is written once.
+     - ``descriptors`` (pushes under rst_n with desc_error 0 and 1)
+   * - The resets table's row for both resets did not say that STATUS[6]
+       is cleared.
+     - low
+     - The row says so.
+     - ``descriptors`` (both resets)
+   * - Format 3 on 3 PRBs is refused for a reason outside the block.
+     - low
+     - Kept as asked for the release: the scheduler configures format 3
+       on 1, 2 or 4 PRBs. The descriptor table now gives the format 3
+       range.
+     - ``descriptors``
+   * - Reserved bits of words 0 and 1 and a read of DESC_PUSH were not
+       covered.
+     - low
+     - Reserved bits are ignored, and a read of DESC_PUSH returns 0 and is
+       never checked.
+     - ``descriptors`` (all unused bits set; DESC_PUSH read)
+   * - The new hwdata path to the response register might miss setup with
+       only buffers allowed, and the plan named no layout checks.
+     - low
+     - The flow's timing of the ECO layout met setup with +42.3 ps at the
+       slow corner; the ECO's sign-off runs every check of the release.
+     - ECO sign-off

@@ -44,6 +44,10 @@ all: gds handoff-views
 $(REPORTS):
 	mkdir -p $@
 
+# The synthesis and layout stages are left out where these rules run on an ECO's build folder
+# (LAYOUT_FROM_ECO, set by flow/eco.mk), whose netlist and database the ECO's own stages make.
+ifeq ($(LAYOUT_FROM_ECO),)
+
 # synthesis
 $(RESULTS)/1_synth.inputs: FORCE | $(REPORTS)
 	$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) -- $(TOP) "$(SYNTH_LIBS)" "$(DONT_USE_CELLS)"
@@ -78,6 +82,8 @@ $(eval $(call stage,4_cts,$(RESULTS)/3_4_place_detail.odb,flow/cts.tcl))
 $(eval $(call stage,5_1_route_global,$(RESULTS)/4_cts.odb,flow/route_global.tcl))
 $(eval $(call stage,5_2_route_detail,$(RESULTS)/5_1_route_global.odb,flow/route_detail.tcl flow/cell_v1.py))
 $(eval $(call stage,6_final,$(RESULTS)/5_2_route_detail.odb,flow/final.tcl))
+
+endif
 
 # parasitics of the routed layout, extracted from its DEF by the open tool
 $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb flow/extract.tcl

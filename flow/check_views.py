@@ -243,6 +243,17 @@ def check_lef(args):
         report.item("pins", not missing and not extra, f"{len(signals)} signal pins, {len(ports)} netlist ports"
                     + ("" if not missing and not extra else f", missing {sample(missing)}, extra {sample(extra)}"))
 
+    if args.same_as:
+        # an ECO's abstract must match the release it changes, pin for pin
+        release = read_lef(args.same_as)
+        pins = lambda view: {name: (pin["use"], sorted(pin["shapes"])) for name, pin in view["pins"].items()}
+        ours, theirs = pins(macro), pins(release)
+        differ = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+        same_size = macro.get("size") == release.get("size")
+        report.item("same pins", not differ and same_size,
+                    f"{len(ours)} pins and the size equal to {args.same_as}" if not differ and same_size else
+                    f"{len(differ)} pins differ ({sample(differ)}), size {'equal' if same_size else 'differs'}")
+
     for supply, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = macro["pins"].get(supply)
         layers_used = {layer for layer, box in pin["shapes"]} if pin else set()
@@ -556,6 +567,7 @@ def main():
     lef.add_argument("--floorplan", default="flow/floorplan.tcl", help="stage script with the pin layers")
     lef.add_argument("--die", help="WIDTHxHEIGHT in um, in place of the frozen outline")
     lef.add_argument("--netlist")
+    lef.add_argument("--same-as", help="abstract of the release that an ECO changes")
     gds = views.add_parser("gds")
     gds.add_argument("gds")
     gds.add_argument("--top", default="geranium_pucch")

@@ -21,7 +21,7 @@ ECO_CLOCK_FROM := u_regs.response
 ifneq ($(BUILD),$(ECO_BUILD))
 
 .PHONY: eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency \
-  eco-except eco-except-check
+  eco-except eco-except-check eco-handoff eco-handoff-selftest
 
 $(ECO_REPORTS):
 	mkdir -p $@
@@ -74,8 +74,9 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.odb flow/eco_final.tcl
 	cp $(REPORTS)/2_1_floorplan.json $(ECO_REPORTS)/
 
 # the release's rules, on the ECO's database
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
-  -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/1_synth.v
+# LAYOUT_FROM_ECO passes to every make below, unlike -o, and keeps the release's stages off this folder.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) LAYOUT_FROM_ECO=1 \
+  RTL_FILES="$$(cat $(ECO_RTL_LIST))"
 
 eco: $(ECO_BUILD)/6_final.odb
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.gds
@@ -125,5 +126,25 @@ eco-signoff: eco
 	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D start=$(BUILD) \
 	  --out build/signoff/$(ECO_NAME) || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
+
+# hand-off views of the ECO's layout, with their checks, and its abstract against the release's
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+HANDOFF_MORE := eco-handoff
+
+eco-handoff: eco $(HANDOFF)/$(TOP).lef
+	@status=0; $(ECO_MAKE) handoff || status=1; \
+	  $(CHECK_VIEWS) lef $(ECO_HANDOFF)/$(TOP).lef --netlist $(ECO_HANDOFF)/$(TOP).v --same-as $(HANDOFF)/$(TOP).lef \
+	    > $(ECO_REPORTS)/handoff_same_lef.txt 2>&1 || status=1; cat $(ECO_REPORTS)/handoff_same_lef.txt; \
+	  $(MAKE) --no-print-directory eco-handoff-selftest || status=1; \
+	  if [ $$status -ne 0 ]; then echo "ECO handoff checks: FAIL"; else echo "ECO handoff checks: PASS"; fi; exit $$status
+
+# the comparison of abstracts on a spoiled copy of the ECO's
+eco-handoff-selftest: $(ECO_HANDOFF)/$(TOP).lef
+	$(SPOIL) lef $< $(ECO_BUILD)/spoiled.lef
+	@if $(CHECK_VIEWS) lef $(ECO_BUILD)/spoiled.lef --same-as $(HANDOFF)/$(TOP).lef > $(ECO_BUILD)/spoiled_lef.out 2>&1; then \
+	  echo "FAIL  selftest same pins: a spoiled abstract passed"; exit 1; \
+	elif ! grep -q '^FAIL  lef same pins' $(ECO_BUILD)/spoiled_lef.out; then \
+	  echo "FAIL  selftest same pins: no 'lef same pins' item failed"; exit 1; \
+	else echo "PASS  selftest same pins: the spoiled abstract fails"; grep '^FAIL  lef same pins' $(ECO_BUILD)/spoiled_lef.out; fi
 
 endif

@@ -15,8 +15,9 @@ CHECK_VIEWS = $(PYTHON) flow/check_views.py
 
 .PHONY: handoff handoff-views handoff-selftest $(HANDOFF_CHECKS)
 
+# HANDOFF_MORE adds the views of an ECO on this layout (flow/eco.mk)
 handoff: handoff-views
-	@status=0; for check in $(HANDOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	@status=0; for check in $(HANDOFF_CHECKS) $(HANDOFF_MORE); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "handoff checks: FAIL"; else echo "handoff checks: PASS"; fi; exit $$status
 
 handoff-views: $(HANDOFF_VIEWS)

@@ -73,7 +73,16 @@ proc resolve {reference} {
   lassign $reference kind name pin
   switch $kind {
     port {
+      # A port's input buffer stays its only load, so that the port's capacitance and the
+      # timing models keep the release's values: the cone reads the buffer's output.
       set net [[$block findBTerm $name] getNet]
+      set sinks [$net getITerms]
+      if {[llength $sinks] == 1} {
+        set buffer [[lindex $sinks 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+          set net [[$buffer findITerm Y] getNet]
+        }
+      }
     }
     pin {
       set inst [find_inst $name]
@@ -376,6 +385,8 @@ foreach item $eco_new_registers {
     lassign [split [lindex $chain_lines $index] " "] chain first
     lassign [split [lindex $chain_lines [expr {$index + 1}]] " "] next_chain second
     if {$chain != $scan_chain || $next_chain != $scan_chain} continue
+    # a synchronizer's stages keep their scan link, so that its first stage drives its second alone
+    if {[regexp {\.stage[0-9]} $first] || [regexp {\.stage[0-9]} $second]} continue
     set before [$block findInst $first]
     set after [$block findInst $second]
     set cost [expr {[distance $before $inst] + [distance $inst $after]}]

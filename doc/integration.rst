@@ -200,12 +200,22 @@ The scan chains are timed in the shift mode only, with the hand-off SDC of
 that mode against the netlist and SPEF. ``rst_n`` and ``hresetn`` have
 only a bound of 1.25 ns to both domains (Clocks and resets).
 
+Chains 0 to 14 hold the ``clk`` registers, 1,831 or 1,832 flops each.
+Chain 15 holds the ``hclk`` registers: 1,188 flops in release 1.0 and 1,189
+in release 1.1, whose new register ``u_regs.desc_error`` sits between
+``u_regs.refill_count[0]`` and ``u_regs.maps_held``. Each flop inverts, so a
+chain of odd length inverts the shifted data.
+
 Software
 --------
 
-Software configures each instance over AHB-Lite. The block checks no
-field, so every value below must be within the ranges of the interface
-specification.
+Software configures each instance over AHB-Lite. Since release 1.1 a
+DESC_PUSH whose descriptor breaks a range of the interface specification
+(Descriptor ranges) gets an ERROR response, queues nothing and sets
+STATUS[6] (desc_error), which only ``hresetn`` clears. Release 1.0 checks
+no field. Fields that are in range but disagree with each other, such as an
+E that does not follow from nPRB and the symbols, are not checked in either
+release and give an undefined report.
 
 Code maps. A code map holds the frozen and PC flags of one polar code,
 chosen by software for each code length and payload. Each of the 16 maps is
@@ -222,7 +232,10 @@ offset already applied, the format 3 base sequence fields with any group
 or sequence hopping resolved per symbol, the channel interleaver size T,
 the rate-matching mode, and the three shifts for the occasion's signal
 level. Consecutive occasions should carry different tags, because the tag
-check relies on them after a reset.
+check relies on them after a reset. After a refused push software sends
+neither the matrices of that descriptor nor, unless it pushes a corrected
+descriptor before any later one, its occasion, whose REs are otherwise
+dropped by the tag check with STATUS[5].
 
 Matrices. A descriptor with new_matrices set announces nPRB matrices, which
 are sent on the matrix stream in queue order, each with its PRB in
@@ -244,7 +257,7 @@ every map is free. Software waits until STATUS[2] shows the core out of
 reset, repeats any code-map word whose write had not completed, and pushes
 again the descriptors of occasions still to be received. The MAC treats the
 reports of occasions in flight as missing. STATUS[5] (re_error) is cleared
-only by ``rst_n``.
+only by ``rst_n``, and STATUS[6] (desc_error) only by ``hresetn``.
 
 After ``hresetn`` alone, queued descriptors are lost, but occasions already
 received or decoding finish and report. Every map reads busy until the core
@@ -258,9 +271,16 @@ so the master must accept wait states on it.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into
-``build/geranium_pucch/handoff/`` and then checks each of them. The views
-are never committed.
+``make handoff`` builds every view of release 1.0 from its routed
+database into ``build/geranium_pucch/handoff/``, and those of release 1.1
+from the ECO's routed database into ``build/geranium_pucch_eco/handoff/``,
+and then checks each of them. The views are never committed. The LEF of
+release 1.1 equals that of release 1.0 pin for pin, which ``make handoff``
+checks, so a floorplan made for either release takes the other. The
+netlist, SPEF, SDC and Liberty files of a release belong together: the SDC
+files name reference pins of registers that synthesis named and that are
+chosen per corner from the release's own clock tree, so an SDC must only be
+used with the netlist of the same release.
 
 ================================  ==========================================================
 File                              Content

@@ -163,15 +163,30 @@ foreach item $eco_registers {
   lappend removed_candidates {*}[old_cone $old]
   $term disconnect
 }
+# An output keeps its port buffer, whose input takes the new cone.
 foreach item $eco_outputs {
   lassign $item name net
   set port_net [[$block findBTerm $name] getNet]
-  touch $port_net
-  lappend removed_candidates {*}[old_cone $port_net]
+  set drivers {}
   foreach term [$port_net getITerms] {
     if {[$term isOutputSignal]} {
-      $term disconnect
+      lappend drivers $term
     }
+  }
+  set buffer [[lindex $drivers 0] getInst]
+  if {[llength $drivers] == 1 && [string match BUF* [[$buffer getMaster] getName]]} {
+    set port_net [[$buffer findITerm A] getNet]
+    set drivers {}
+    foreach term [$port_net getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend drivers $term
+      }
+    }
+  }
+  touch $port_net
+  lappend removed_candidates {*}[old_cone $port_net]
+  foreach term $drivers {
+    $term disconnect
   }
   dict set new_nets $net $port_net
 }

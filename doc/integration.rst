@@ -333,7 +333,7 @@ Liberty  at SS and FF, the model's setup, hold, earliest and latest
 ``make handoff-selftest`` runs each check on a spoiled copy of its view and
 passes only where the check fails on the spoiled item.
 
-Release 1.0 is commit b028caf (tag ``v1.0``). Its views were made in run
+Release 1.0 is commit b028caf. Its views were made in run
 r10 on a clean checkout of that commit, from the layout that ``make
 signoff`` rebuilt there (the layout of run r8, unchanged), on the frozen
 330.912 x 206.82 um die. ``make signoff`` ended in SIGNOFF PASS with every

@@ -127,7 +127,13 @@ Kind       Argument                    Data
                                        95:64
 4 test     address 11:0                value 31:0 and mask 63:32 that set the condition
 5 reset    1 rst_n, 2 hresetn, 3 both  hclk cycles low
+           (hold 2: left low until the
+           next reset action)
 6 check    counter 4:0                 fails unless the counter is at least the value 63:0
+7 pair     first address 11:0, its     first data 31:0, second address 43:32, its ERROR
+           ERROR 12                    44, second data 95:64; the second write's address
+                                       phase is the first's data phase
+8 check    counter 4:0                 fails unless the counter is at most the value 63:0
 13 idle                                cycles of the thread's clock
 14 wait    counter 4:0                 value 63:0
 15 signal  event 3:0
@@ -255,6 +261,35 @@ must show an empty queue, and the descriptor is pushed again. After hresetn
 alone the descriptor is pushed again only if STATUS shows an empty queue,
 because a push that meets the reset may be kept whole. The occasion must then
 report once, under its own tag.
+
+Descriptor ranges. Since release 1.1 the resets run ends, after both resets,
+with the cases of the interface specification (Descriptor ranges); kinds 7
+and 8 and the held reset serve them. Each accepted case decodes against the
+model, and each refused one must get the two-cycle ERROR with STATUS[1:0]
+and the busy flags unchanged and STATUS[6] set:
+
+* accepted at the edges of every range, also with fields that the check
+  ignores (Reed-Muller log2 N, mode and T; format 2 DMRS; every unused bit
+  of words 0 and 1),
+* 33 refusals, one rule at a time, each after hresetn, every other one
+  behind a queued descriptor,
+* a DESC word 0 or 1 written back to back with DESC_PUSH (kind 7), out of
+  range and into range; a write to word 2 back to back; two pushes back to
+  back whose second slot holds stale words out of range,
+* a push with two queued and pushes while the core is in reset, which must
+  get ERROR and leave STATUS[6] as it was,
+* rst_n alone keeping STATUS[6], hresetn alone and both resets clearing it,
+  and an out-of-range push as the first, extended transfer after hresetn,
+* CMAP_WRITE to the map of a refused descriptor, back to back with the
+  refusal and after it, with its one wait state,
+* the occasion of a refused descriptor, whose first RE must wait while
+  nothing is queued (kind 8) and whose REs are dropped with STATUS[5] once a
+  descriptor with another tag is queued,
+* a 16-bit push (refused, not checked), a read of DESC_PUSH (0, not
+  checked), and a refused descriptor corrected and pushed again.
+
+The resets run of release 1.1 fails on the release 1.0 RTL at the first
+refused push.
 
 Running
 -------

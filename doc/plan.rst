@@ -472,5 +472,11 @@ The stage runs in this order:
    included, because every base layer under the new cells changes.
 
 The ECO netlist is proved equal to the patched RTL by the equivalence
-checker, as the release's netlist is to its RTL. The bench, coverage and
-mutants run on the patched design.
+checker, through the fresh synthesis of the patched RTL, as the release's
+netlist is to its RTL. Sign-off's own register-by-register proof compares
+the ECO's layout with the released synthesized netlist into which the same
+cones are put (``flow/eco_synth.py``), because the unchanged logic keeps the
+release's gates in both. Against the fresh synthesis, whose unchanged logic
+took other gates, that proof left the 124 registers of
+``u_report.rm_queue`` undecided. The bench, coverage and mutants run on the
+patched design.

@@ -42,6 +42,11 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 $(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/1_synth.v $(ECO_CHANGES) flow/eco_cones.py | $(ECO_REPORTS)
 	$(PYTHON) flow/eco_cones.py --netlist $< --changes $(ECO_CHANGES) --out $@
 
+# The released netlist with the same cones put in is the ECO's synthesized netlist for sign-off:
+# the unchanged logic keeps the release's gates there, as it does in the layout.
+$(ECO_BUILD)/1_synth_eco.v: $(SYNTH_NETLIST) $(ECO_BUILD)/eco_cones.tcl flow/eco_synth.py flow/eco_cones.py
+	$(PYTHON) flow/eco_synth.py --release $(SYNTH_NETLIST) --patch $(ECO_BUILD)/eco_cones.tcl --prefix $(ECO_PREFIX) --out $@
+
 # stages on the released routed database, each saved
 ECO_RUN = RESULTS=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) ECO_START=$(RESULTS)/6_final.odb ECO_PREFIX=$(ECO_PREFIX) \
   $(TIMEOUT) $(PNR_RUN)
@@ -78,7 +83,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.odb flow/eco_final.tcl
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) LAYOUT_FROM_ECO=1 \
   RTL_FILES="$$(cat $(ECO_RTL_LIST))"
 
-eco: $(ECO_BUILD)/6_final.odb
+eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth_eco.v
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.gds
 
 # equivalence of the ECO's routed netlist with the patched rtl
@@ -145,6 +150,7 @@ eco-handoff-selftest: $(ECO_HANDOFF)/$(TOP).lef
 	  echo "FAIL  selftest same pins: a spoiled abstract passed"; exit 1; \
 	elif ! grep -q '^FAIL  lef same pins' $(ECO_BUILD)/spoiled_lef.out; then \
 	  echo "FAIL  selftest same pins: no 'lef same pins' item failed"; exit 1; \
-	else echo "PASS  selftest same pins: the spoiled abstract fails"; grep '^FAIL  lef same pins' $(ECO_BUILD)/spoiled_lef.out; fi
+	else echo "PASS  selftest same pins: the spoiled abstract fails"; \
+	  grep '^FAIL  lef same pins' $(ECO_BUILD)/spoiled_lef.out | sed 's/^/  spoiled copy: /'; fi
 
 endif

@@ -14,3 +14,18 @@ geranium_pucch,setup_slack_ns,0.042428
 geranium_pucch,synth_cells,141981
 geranium_pucch,timed_endpoints,118444
 geranium_pucch,wire_length_um,1.444e+06
+geranium_pucch-eco1,bench_ingress_cycles_per_100_re,500
+geranium_pucch-eco1,bench_report_latency_cycles,3432
+geranium_pucch-eco1,cell_area_um2,25976
+geranium_pucch-eco1,core_area_um2,65610
+geranium_pucch-eco1,die_area_um2,68439.2
+geranium_pucch-eco1,excepted_endpoints,6988
+geranium_pucch-eco1,exceptions,18
+geranium_pucch-eco1,hold_slack_ns,0.009682
+geranium_pucch-eco1,max_delays_ns,1.25
+geranium_pucch-eco1,period_ns,1.25
+geranium_pucch-eco1,power_mw,60.0714
+geranium_pucch-eco1,setup_slack_ns,0.042428
+geranium_pucch-eco1,synth_cells,142335
+geranium_pucch-eco1,timed_endpoints,118449
+geranium_pucch-eco1,wire_length_um,1.45128e+06

@@ -348,6 +348,16 @@ largest model difference was 1.46 ps, at the latest clock-to-output of
 handoff-selftest`` passed in the same clone, each check failing on its
 spoiled view.
 
+The views of ECO 1 (release 1.1) were made from the ECO's layout in run
+r11, in the working checkout, not yet on a clean checkout of a release
+commit. They passed all 66 items, with SDC port slacks equal to the
+sign-off constraints' to 0.00 ps and a largest model difference of 1.48 ps
+(``hrdata[1]``, SS, AHB latest), and their LEF equals that of release 1.0
+pin for pin (``runs/r11_eco1/view_checks.txt``). Their SDC files name
+other reference registers than release 1.0's (at SS
+``u_desc_fifo.storage[0][86]`` and a transform register, at FF
+``u_cmap_link.stage[107]`` and a transform register).
+
 Estimates
 ---------
 

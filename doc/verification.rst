@@ -372,6 +372,12 @@ runs only. Mutant 24 changes a port, but only within what the interface
 specification allows. All seven stay listed as survivors, because the
 sign-off's own proof of each ended undecided.
 
+On the patched design of release 1.1 the draw survived with numbers 13,
+24, 27, 99, 100, 102 and 109 (run r11). Number 13 makes the change of
+mutant 11 above, and the others are the same changes as above, so none
+lies in the new logic. The checkers were run on the RTL of release 1.0
+only.
+
 Sequencer mutants. The polar decoder reads the sequencer's ``word`` only
 through ``read_address`` while ``read_valid`` is high (the address of the
 path LLR memories), ``op_word`` at an ``op_high`` of levels 5 to 8 (the write

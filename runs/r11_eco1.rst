@@ -107,9 +107,10 @@ Open
   both configurations, ``make handoff``, ``signoff run --release`` of the
   ECO's configuration); together they take about 3 h 15 min.
 * The mutant draw of the patched design left the survivors 13, 24, 27, 99,
-  100, 102 and 109. None lies in the new logic. Survivor 13, a stuck bit of
-  the polar sequencer's ``word``, is not among the release's answered
-  survivors and has no checker of its own yet.
+  100, 102 and 109, none in the new logic. Survivor 13 is the change of the
+  release's mutant 11 (bit 1 of the polar sequencer's ``word`` set in
+  ``if (next_zeros != 4'd0)``), answered by the release's sequencer proof;
+  the checkers of ``make survivors`` were not run on the patched copy.
 * A hand-made mutant that removes the full-queue guard from the range
   check survives the bench, and cannot be seen at the ports, since the
   DESC words of a full queue always belong to an accepted, in-range

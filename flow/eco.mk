@@ -21,7 +21,7 @@ ECO_CLOCK_FROM := u_regs.response
 ifneq ($(BUILD),$(ECO_BUILD))
 
 .PHONY: eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency \
-  eco-except eco-except-check eco-handoff eco-handoff-selftest
+  eco-survivors eco-except eco-except-check eco-handoff eco-handoff-selftest
 
 $(ECO_REPORTS):
 	mkdir -p $@
@@ -100,6 +100,12 @@ eco-equiv: $(ECO_BUILD)/equiv.pass
 # the bench on the patched copy, and the latency figures of its logs
 eco-bench: $(ECO_DESIGN)
 	SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tests/run_bench.sh
+
+# the survivors' checkers and proofs on the patched copy, and the proof of the range check's full-queue guard
+eco-survivors: $(ECO_DESIGN)
+	@status=0; SIM_RUN="$(SIM_RUN)" SURVIVORS_DESIGN=$(ECO_DESIGN) SURVIVORS_RTL=$(ECO_SRC)/rtl SURVIVORS_TB=$(ECO_SRC)/tb \
+	  SURVIVORS_BUILD=build/survivors/eco tests/survivors/run.sh || status=1; \
+	  ECO_SRC=$(ECO_SRC) tests/eco/run.sh || status=1; exit $$status
 
 eco-latency: scripts/report_latency.py
 	$(PYTHON) scripts/report_latency.py --logs $(ECO_SRC)/build/tb/logs --limit 3500

@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # usage: tests/survivors/run.sh
+# SURVIVORS_DESIGN, SURVIVORS_RTL and SURVIVORS_TB name another source tree (design file, rtl and bench
+# folders), such as the ECO's patched copy, and SURVIVORS_BUILD its build folder.
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 here=tests/survivors
-build=build/survivors
+design=${SURVIVORS_DESIGN:-design.json}
+rtl_dir=${SURVIVORS_RTL:-rtl}
+tb_dir=${SURVIVORS_TB:-tb}
+build=${SURVIVORS_BUILD:-build/survivors}
 mkdir -p $build
 
 if [ -z "${SIM_RUN:-}" ]; then
@@ -16,9 +21,35 @@ if [ -z "$SIM_RUN" ]; then
   exit 1
 fi
 
-rtl=$(python3 flow/design_files.py design.json) || exit 1
-runs=$(python3 -c 'import json
-print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"]))') || exit 1
+for item in "$design" "$rtl_dir/" "$tb_dir/geranium_pucch_tb.sv" "$tb_dir/macros/"; do
+  if [ ! -e "$item" ]; then
+    echo "FAIL  source tree: $item is missing"
+    exit 1
+  fi
+done
+rtl=$(python3 flow/design_files.py "$design") || exit 1
+for file in $rtl; do
+  if [ "${file#$rtl_dir/}" = "$file" ]; then
+    echo "FAIL  source tree: $file of $design is not in $rtl_dir"
+    exit 1
+  fi
+done
+runs=$(python3 -c 'import json, sys
+print(" ".join(p.split("=", 1)[1] for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design") || exit 1
+
+# The bench reads tests/cases from its working folder, so it runs in the folder that holds the design's
+# case data, and its file list then names every file from the project's root.
+cases=$(python3 -c 'import json, sys
+print(json.load(open(sys.argv[1]))["bench"]["data"][0])' "$design") || exit 1
+case_root=${cases%tests/cases}
+if [ "$case_root" = "$cases" ] || [ ! -d "$cases" ]; then
+  echo "FAIL  source tree: bench data $cases is not a tests/cases folder"
+  exit 1
+fi
+root=
+if [ -n "$case_root" ]; then
+  root=$PWD/
+fi
 run_count=$(echo $runs | wc -w)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 decoder_modules="polar_pe polar_crossbar polar_metric polar_psum polar_sequencer polar_copy polar_traceback
@@ -42,7 +73,7 @@ prepare() {
   shift
   rm -rf "$dir"
   mkdir -p "$dir/logs" "$dir/mutant"
-  cp -r rtl "$dir/rtl"
+  cp -r "$rtl_dir" "$dir/rtl"
   for patch in "$@"; do
     patch -s -F0 -p1 -d "$dir" < "$here/$patch" || return 1
   done
@@ -53,19 +84,19 @@ prepare() {
   grep -q '^module polar_sequencer_m11 (' "$dir/polar_sequencer_m11.sv" || return 1
 
   {
-    for file in $rtl; do echo "$dir/$file"; done
-    ls tb/macros/*.sv
-    echo tb/geranium_pucch_tb.sv
-    echo "$dir/polar_sequencer_m11.sv"
-    echo $here/checks.sv
-    echo $here/decoder_binds.sv
-    echo $here/top_binds.sv
+    for file in $rtl; do echo "$root$dir/rtl/${file#$rtl_dir/}"; done
+    ls $tb_dir/macros/*.sv | sed "s|^|$root|"
+    echo $root$tb_dir/geranium_pucch_tb.sv
+    echo "$root$dir/polar_sequencer_m11.sv"
+    echo $root$here/checks.sv
+    echo $root$here/decoder_binds.sv
+    echo $root$here/top_binds.sv
     echo "-v $cells"
   } > "$dir/bench.f"
   {
     for module in $decoder_modules; do echo "$dir/rtl/$module.sv"; done
-    echo tb/macros/fakeram7_64x256.sv
-    echo tb/macros/fakeram7_128x64.sv
+    echo $tb_dir/macros/fakeram7_64x256.sv
+    echo $tb_dir/macros/fakeram7_128x64.sv
     echo tests/unit/polar_decoder_tb.sv
     echo "$dir/polar_sequencer_m11.sv"
     echo $here/checks.sv
@@ -92,7 +123,8 @@ bench_runs() {
   local problems=0
   for run in $runs; do
     log=$dir/logs/$run.log
-    timeout 300 $SIM_RUN -f "$dir/bench.f" --top geranium_pucch_tb "+test=$run" +period_ns=1.25 > "$log" 2>&1
+    (cd "${case_root:-.}" && timeout 300 $SIM_RUN -f "$root$dir/bench.f" --top geranium_pucch_tb "+test=$run" \
+      +period_ns=1.25) > "$log" 2>&1
     status=$?
     if [ -n "$pattern" ]; then
       if grep -q -F "$pattern" "$log"; then
@@ -275,7 +307,9 @@ fi
 
 # mutant 24 itself
 
-if prepare mutant_24 24.patch && bench_runs mutant_24; then
+if ! prepare mutant_24 24.patch; then
+  report FAIL "24 mutant: 24.patch does not apply"
+elif bench_runs mutant_24; then
   out=$(summary 24 "writes:sum,longest:max" $(for run in $runs; do echo $build/mutant_24/logs/$run.log; done))
   if [ $? -eq 0 ]; then
     report PASS "24 mutant: $run_count bench runs pass, and no hclk edge samples STATUS[4] low before" \

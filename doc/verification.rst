@@ -375,8 +375,31 @@ sign-off's own proof of each ended undecided.
 On the patched design of release 1.1 the draw survived with numbers 13,
 24, 27, 99, 100, 102 and 109 (run r11). Number 13 makes the change of
 mutant 11 above, and the others are the same changes as above, so none
-lies in the new logic. The checkers were run on the RTL of release 1.0
-only.
+lies in the new logic. ``make eco-survivors`` runs ``tests/survivors/run.sh``
+on the patched copy (its bench with the descriptor cases), where every
+patch applies and every item passes, and then the proof of the range
+check's full-queue guard below (run r12).
+
+Full-queue guard. A mutant without the full-queue guard of the range check
+(``!bus_full`` and ``!desc_count[1]`` in ``bus_refused`` and
+``held_refused``, ``tests/eco/guard.patch``) passes every bench run.
+``tests/eco/run.sh`` builds a miter of the patched ``ahb_regs`` and
+``desc_fifo`` against the same pair with the guard removed, every other
+input free, and asserts every output of both modules equal in every step.
+The task ``ports`` makes ``hrst`` and ``rst`` with the block's own reset
+synchronizers outside test mode and assumes the interface's reset rules:
+each reset is held low for 16 ``hclk`` cycles, and ``clk`` rises at least
+once in every ``hclk`` cycle. It ends in PASS (the proof tool's ``scorr``
+merges the matching registers, then ``pdr`` closes the rest), and fails on
+``guard-broken.patch``, which lets DESC words reach a full queue's slot.
+The task ``free`` drives ``hrst`` and ``rst`` directly with no rule and
+fails at step 25 to 27: a reset that reaches the write side of the queue
+alone leaves it looking full with a never-pushed, all-zero slot next, and
+an out-of-range push then sets STATUS[6] in the mutant only. That task
+stays in as a listed miss, so ``make eco-survivors`` exits non-zero. Both
+tasks start from all registers and the queue's words at zero, with
+``test_mode`` low, and the clock rule is looser than the 2 to 1 ratio of the
+clocks.
 
 Sequencer mutants. The polar decoder reads the sequencer's ``word`` only
 through ``read_address`` while ``read_valid`` is high (the address of the

@@ -348,15 +348,25 @@ largest model difference was 1.46 ps, at the latest clock-to-output of
 handoff-selftest`` passed in the same clone, each check failing on its
 spoiled view.
 
-The views of ECO 1 (release 1.1) were made from the ECO's layout in run
-r11, in the working checkout, not yet on a clean checkout of a release
-commit. They passed all 66 items, with SDC port slacks equal to the
-sign-off constraints' to 0.00 ps and a largest model difference of 1.48 ps
-(``hrdata[1]``, SS, AHB latest), and their LEF equals that of release 1.0
-pin for pin (``runs/r11_eco1/view_checks.txt``). Their SDC files name
-other reference registers than release 1.0's (at SS
-``u_desc_fifo.storage[0][86]`` and a transform register, at FF
-``u_cmap_link.stage[107]`` and a transform register).
+Release 1.1 is commit 538a099, ECO 1 on the routed layout of release 1.0.
+Its views were made in run r12 on a clean checkout of that commit, beside
+release 1.0's views rebuilt from the same checkout. ``make signoff`` ended
+in SIGNOFF PASS for both releases with every own check passing, and ``make
+handoff`` passed all 66 items for each release. The SDC files of release
+1.1 gave the sign-off constraints' worst port slacks to 0.00 ps in both
+modes at SS and FF, the largest model difference was 1.48 ps (``hrdata[1]``,
+SS, AHB latest), and the LEF equals that of release 1.0 pin for pin
+(``runs/r12_release_1_1/view_checks.txt``). Its models give ``hclk`` an
+insertion delay of 151.0 to 160.9 ps at SS and 96.7 to 103.0 ps at FF,
+about 2 ps more than release 1.0's. The SDC files of release 1.1 name other
+reference registers than release 1.0's, again the same in both modes:
+
+=====  ==============================================  =====================================================
+Clock  Reference pin at SS (release 1.1)               Reference pin at FF (release 1.1)
+=====  ==============================================  =====================================================
+clk    ``u_polar.write_word[548]$_DFFE_PP_/CLK``        ``u_report.rm_whitened_payload[5]$_DFFE_PP_/CLK``
+hclk   ``u_desc_fifo.storage[1][109]$_DFFE_PP_/CLK``    ``u_desc_fifo.storage[1][200]$_DFFE_PP_/CLK``
+=====  ==============================================  =====================================================
 
 Estimates
 ---------

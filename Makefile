@@ -153,10 +153,9 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_OUT ?= build/signoff/$(TOP)
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(SIGNOFF_OUT)
 
-# release 1.0 and then ECO 1 on its layout (flow/eco.mk); both run whole even when the first fails
+# the sign-off and the own checks both run whole even when the first fails
 signoff: gds
-	@status=0; $(SIGNOFF_RUN) || status=1; $(MAKE) --no-print-directory own-checks || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff || status=1; exit $$status
+	@status=0; $(SIGNOFF_RUN) || status=1; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 signoff-record: gds
 	$(SIGNOFF_RUN) --record

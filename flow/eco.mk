@@ -1,6 +1,8 @@
-# ECO 1 on the release 1.0 layout: the descriptor range check of release 1.1
-# The release's sources stay as they are. The patches are applied to a copy, which is synthesized
-# and brought into the release's routed database by the stages below.
+# an ECO on the release's routed layout
+# The release's sources stay as they are. The patches in eco/ are applied to a copy, which is
+# synthesized and brought into the release's routed database by the stages below. ECO 1 (the
+# descriptor range check) last ran here in run r12 and is part of the sources since release 1.2,
+# so eco/ holds no patch until the next change.
 ECO := eco
 ECO_NAME := $(TOP)_eco
 ECO_BUILD := build/$(ECO_NAME)
@@ -8,9 +10,10 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_SRC := build/eco/src
 ECO_DESIGN := build/eco/design.json
 ECO_RTL_LIST := build/eco/rtl_files.txt
-ECO_PATCHES := $(ECO)/rtl.patch $(wildcard $(ECO)/bench.patch)
+ECO_PATCHES := $(wildcard $(ECO)/rtl.patch $(ECO)/bench.patch)
 ECO_CHANGES := $(ECO)/changes.txt
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
+# settings of ECO 1, to be set anew for the next change
 # instance and net names of the change start with this
 ECO_PREFIX := eco1
 # the hclk chain, which the new register joins, and the register whose clock leaf it takes
@@ -20,23 +23,27 @@ ECO_CLOCK_FROM := u_regs.response
 # The ECO's own rules are left out where the release's rules run on the ECO's build folder.
 ifneq ($(BUILD),$(ECO_BUILD))
 
-.PHONY: eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency \
+.PHONY: eco-patches eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency \
   eco-survivors eco-except eco-except-check eco-handoff eco-handoff-selftest
 
 $(ECO_REPORTS):
 	mkdir -p $@
 
+# every ECO target stops here, before the release's stages run, while eco/ holds no change
+eco-patches:
+	@if [ ! -f $(ECO)/rtl.patch ]; then echo "eco: $(ECO)/ holds no rtl.patch, so there is no change to build"; exit 1; fi
+
 # patched copy of the rtl, bench and test cases
 $(ECO_DESIGN): $(ECO_PATCHES) flow/eco_source.py design.json $(RTL_FILES) $(shell find tb tests -type f 2>/dev/null)
 	$(PYTHON) flow/eco_source.py --out $(ECO_SRC) --design $@ --rtl-list $(ECO_RTL_LIST) $(ECO_PATCHES)
 
-eco-source: $(ECO_DESIGN)
+eco-source: eco-patches $(ECO_DESIGN)
 
 # synthesis of the patched rtl, with the release's script, libraries and constraints
 $(ECO_BUILD)/1_synth.v: $(ECO_DESIGN) FORCE
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$$(cat $(ECO_RTL_LIST))" synth
 
-eco-synth: $(ECO_BUILD)/1_synth.v
+eco-synth: eco-patches $(ECO_BUILD)/1_synth.v
 
 # cones of the changed registers and outputs in the new netlist
 $(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/1_synth.v $(ECO_CHANGES) flow/eco_cones.py | $(ECO_REPORTS)
@@ -83,7 +90,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.odb flow/eco_final.tcl
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) LAYOUT_FROM_ECO=1 \
   RTL_FILES="$$(cat $(ECO_RTL_LIST))"
 
-eco: $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth_eco.v
+eco: eco-patches $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth_eco.v
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.gds
 
 # equivalence of the ECO's routed netlist with the patched rtl
@@ -95,54 +102,52 @@ $(ECO_BUILD)/equiv.pass: $(ECO_BUILD)/6_final.odb tools/equiv.py
 	  || (tail -20 $(ECO_REPORTS)/equiv.log; exit 1)
 	touch $@
 
-eco-equiv: $(ECO_BUILD)/equiv.pass
+eco-equiv: eco-patches $(ECO_BUILD)/equiv.pass
 
 # the bench on the patched copy, and the latency figures of its logs
-eco-bench: $(ECO_DESIGN)
+eco-bench: eco-patches $(ECO_DESIGN)
 	SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tests/run_bench.sh
 
-# the survivors' checkers and proofs on the patched copy, and the proof of the range check's full-queue guard
-eco-survivors: $(ECO_DESIGN)
-	@status=0; SIM_RUN="$(SIM_RUN)" SURVIVORS_DESIGN=$(ECO_DESIGN) SURVIVORS_RTL=$(ECO_SRC)/rtl SURVIVORS_TB=$(ECO_SRC)/tb \
-	  SURVIVORS_BUILD=build/survivors/eco tests/survivors/run.sh || status=1; \
-	  ECO_SRC=$(ECO_SRC) tests/eco/run.sh || status=1; exit $$status
+# the survivors' checkers and proofs, and the proof of the range check's full-queue guard, on the sources
+eco-survivors:
+	@status=0; $(MAKE) --no-print-directory survivors || status=1; tests/eco/run.sh || status=1; exit $$status
 
-eco-latency: scripts/report_latency.py
+eco-latency: eco-patches scripts/report_latency.py
 	$(PYTHON) scripts/report_latency.py --logs $(ECO_SRC)/build/tb/logs --limit 3500
 
 # the frozen check's list of removed cells, kept in the ECO's configuration
 ECO_EXCEPT = $(PYTHON) flow/eco_except.py $(ECO_REPORTS)/7_1_eco_netlist.changes $(ECO_SIGNOFF_CONFIG) \
   --register 'u_regs.desc_error*'
 
-eco-except: $(ECO_BUILD)/7_1_eco_netlist.odb
+eco-except: eco-patches $(ECO_BUILD)/7_1_eco_netlist.odb
 	$(ECO_EXCEPT)
 
-eco-except-check: $(ECO_BUILD)/7_1_eco_netlist.odb
+eco-except-check: eco-patches $(ECO_BUILD)/7_1_eco_netlist.odb
 	$(ECO_EXCEPT) --check
 
 # the release's own checks of the layout, on the ECO's, and the checks of the change
 ECO_LAYOUT_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-growth
 ECO_OWN_CHECKS := eco-except-check eco-equiv eco-bench eco-latency eco-layout-checks
 
-eco-layout-checks: eco
+eco-layout-checks: eco-patches eco
 	@status=0; for check in $(ECO_LAYOUT_CHECKS); do \
 	  $(ECO_MAKE) SIGNOFF_OUT=build/signoff/$(ECO_NAME) $$check || status=1; done; exit $$status
 
-eco-own-checks:
+eco-own-checks: eco-patches
 	@status=0; for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	  if [ $$status -ne 0 ]; then echo "ECO own checks: FAIL"; else echo "ECO own checks: PASS"; fi; exit $$status
 
 # sign-off of the ECO, whose frozen check compares it with the release's layout
-eco-signoff: eco
+eco-signoff: eco-patches eco
 	@status=0; signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D start=$(BUILD) \
 	  --out build/signoff/$(ECO_NAME) || status=1; \
 	  $(MAKE) --no-print-directory eco-own-checks || status=1; exit $$status
 
 # hand-off views of the ECO's layout, with their checks, and its abstract against the release's
 ECO_HANDOFF := $(ECO_BUILD)/handoff
-HANDOFF_MORE := eco-handoff
+HANDOFF_MORE := $(if $(ECO_PATCHES),eco-handoff)
 
-eco-handoff: eco $(HANDOFF)/$(TOP).lef
+eco-handoff: eco-patches eco $(HANDOFF)/$(TOP).lef
 	@status=0; $(ECO_MAKE) handoff || status=1; \
 	  $(CHECK_VIEWS) lef $(ECO_HANDOFF)/$(TOP).lef --netlist $(ECO_HANDOFF)/$(TOP).v --same-as $(HANDOFF)/$(TOP).lef \
 	    > $(ECO_REPORTS)/handoff_same_lef.txt 2>&1 || status=1; cat $(ECO_REPORTS)/handoff_same_lef.txt; \
@@ -150,7 +155,7 @@ eco-handoff: eco $(HANDOFF)/$(TOP).lef
 	  if [ $$status -ne 0 ]; then echo "ECO handoff checks: FAIL"; else echo "ECO handoff checks: PASS"; fi; exit $$status
 
 # the comparison of abstracts on a spoiled copy of the ECO's
-eco-handoff-selftest: $(ECO_HANDOFF)/$(TOP).lef
+eco-handoff-selftest: eco-patches $(ECO_HANDOFF)/$(TOP).lef
 	$(SPOIL) lef $< $(ECO_BUILD)/spoiled.lef
 	@if $(CHECK_VIEWS) lef $(ECO_BUILD)/spoiled.lef --same-as $(HANDOFF)/$(TOP).lef > $(ECO_BUILD)/spoiled_lef.out 2>&1; then \
 	  echo "FAIL  selftest same pins: a spoiled abstract passed"; exit 1; \

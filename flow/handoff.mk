@@ -99,8 +99,11 @@ $(HANDOFF_WORK)/model_omit.%.tsv: $(HANDOFF)/$(TOP)_%.spef $(HANDOFF_WORK)/views
 	  || (tail -20 $(HANDOFF_WORK)/model_omit.$*.log; exit 1)
 
 # view checks
+# The abstract must keep release 1.1's pins and size (flow/release_1_1.pins.lef, made by flow/lef_pins.py).
+HANDOFF_SAME_AS ?= flow/release_1_1.pins.lef
 handoff-lef: $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
-	$(CHECK_VIEWS) lef $< --netlist $(HANDOFF)/$(TOP).v --outline flow/outline.json $(if $(HANDOFF_DIE),--die $(HANDOFF_DIE))
+	$(CHECK_VIEWS) lef $< --netlist $(HANDOFF)/$(TOP).v --outline flow/outline.json $(if $(HANDOFF_DIE),--die $(HANDOFF_DIE)) \
+	  $(if $(HANDOFF_SAME_AS),--same-as $(HANDOFF_SAME_AS))
 
 handoff-gds: $(HANDOFF)/$(TOP).gds
 	$(CHECK_VIEWS) gds $< --top $(TOP) --platform $(PLATFORM_DIR) --outline flow/outline.json $(if $(HANDOFF_DIE),--die $(HANDOFF_DIE))
@@ -143,6 +146,8 @@ handoff-selftest: handoff-views $(HANDOFF_WORK)/ports.func.ss.signoff.tsv $(HAND
 	CHECK_SDC=$(SELFTEST)/$(TOP)_func_ss.sdc CHECK_HELPER=0 $(call PORTS_RUN,func,ss,$(SELFTEST)/ports.func.ss.handoff.tsv)
 	$(call expect_failure,lef,$(CHECK_VIEWS) lef $(SELFTEST)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v \
 	  --outline flow/outline.json $(if $(HANDOFF_DIE),--die $(HANDOFF_DIE)),lef size)
+	$(if $(HANDOFF_SAME_AS),$(call expect_failure,lef-same,$(CHECK_VIEWS) lef $(SELFTEST)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v \
+	  --outline flow/outline.json $(if $(HANDOFF_DIE),--die $(HANDOFF_DIE)) --same-as $(HANDOFF_SAME_AS),lef same pins))
 	$(call expect_failure,gds,$(CHECK_VIEWS) gds $(SELFTEST)/$(TOP).gds --top $(TOP) --platform $(PLATFORM_DIR) \
 	  --outline flow/outline.json $(if $(HANDOFF_DIE),--die $(HANDOFF_DIE)),gds empty cells)
 	$(call expect_failure,netlist,$(CHECK_VIEWS) netlist $(SELFTEST)/$(TOP).v --def $(RESULTS)/6_final.def \

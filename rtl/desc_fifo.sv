@@ -9,6 +9,7 @@ module desc_fifo (
   output logic [1:0]   desc_count,
   output logic [15:0]  desc_maps,
   output logic [415:0] desc_slot,
+  output logic [63:0]  desc_next,
   input  logic         clk,
   input  logic         rst,
   input  logic         hresetn,
@@ -92,6 +93,13 @@ module desc_fifo (
   end
 
   assign desc_slot = storage[write_binary[0]];
+
+  // words 0 and 1 of the slot that the next push fills
+  // A push completing in this cycle moves the write pointer at this clock edge.
+  logic next_slot;
+
+  assign next_slot = write_binary[0] ^ desc_push;
+  assign desc_next = {storage[next_slot][1], storage[next_slot][0]};
 
   // queued maps
   logic [3:0] oldest_map;

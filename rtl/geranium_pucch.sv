@@ -78,6 +78,7 @@ module geranium_pucch (
   logic [1:0]   desc_count;
   logic [15:0]  desc_maps;
   logic [415:0] desc_slot;
+  logic [63:0]  desc_next;
   logic         stage_write;
   logic [2:0]   stage_index;
   logic         cmap_request;
@@ -109,6 +110,7 @@ module geranium_pucch (
     .desc_count(desc_count),
     .desc_maps(desc_maps),
     .desc_slot(desc_slot),
+    .desc_next(desc_next),
     .stage_write(stage_write),
     .stage_index(stage_index),
     .cmap_request(cmap_request),
@@ -132,6 +134,7 @@ module geranium_pucch (
     .desc_count(desc_count),
     .desc_maps(desc_maps),
     .desc_slot(desc_slot),
+    .desc_next(desc_next),
     .clk(clk),
     .rst(rst),
     .hresetn(hresetn),

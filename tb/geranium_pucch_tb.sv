@@ -23,6 +23,8 @@ module geranium_pucch_tb;
   localparam logic [3:0] KIND_TEST = 4'h4;
   localparam logic [3:0] KIND_RESET = 4'h5;
   localparam logic [3:0] KIND_AT_LEAST = 4'h6;
+  localparam logic [3:0] KIND_PIPELINED = 4'h7;
+  localparam logic [3:0] KIND_AT_MOST = 4'h8;
   localparam logic [3:0] KIND_IDLE = 4'hd;
   localparam logic [3:0] KIND_WAIT = 4'he;
   localparam logic [3:0] KIND_SIGNAL = 4'hf;
@@ -453,13 +455,55 @@ module geranium_pucch_tb;
     @(negedge hclk);
   endtask
 
-  task automatic ahb_reset(input logic [1:0] which, input int length);
+  // Follows one data phase cycle by cycle from its first cycle to its last, in which it returns.
+  // Each cycle is written as hreadyout and hresp: "10" zero-wait OKAY, "00 10" one wait
+  // state, "01 11" ERROR.
+  task automatic data_phase(input logic [11:0] address, input string expected);
+    string seen;
+    seen = "";
+    for (int cycle = 0; cycle < 256; cycle++) begin
+      seen = {seen, cycle == 0 ? "" : " ", $sformatf("%b%b", hreadyout, hresp)};
+      if (hreadyout !== 1'b0) break;
+      @(negedge hclk);
+    end
+    if (seen != expected)
+      fail($sformatf("AHB transfer at 0x%03h: hreadyout/hresp by cycle %0s, expected %0s", address, seen, expected));
+  endtask
+
+  // Two writes back to back: the address phase of the second is driven in the data phase of the first.
+  task automatic ahb_pipelined(input logic [11:0] address, input logic [31:0] data, input bit error,
+                               input logic [11:0] address2, input logic [31:0] data2, input bit error2);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    while (hready !== 1'b1) @(negedge hclk);
+    if (ahb_reset_seen) fail("back-to-back writes as the first transfer after hresetn");
+    ahb_reset_seen = 1'b0;
+    @(negedge hclk);
+    haddr = address2;
+    hwdata = data;
+    data_phase(address, error ? "01 11" : address == 12'h120 ? "00 10" : "10");
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = data2;
+    data_phase(address2, error2 ? "01 11" : address2 == 12'h120 ? "00 10" : "10");
+    counters[CNT_AHB] += 2;
+    @(negedge hclk);
+  endtask
+
+  // hold leaves the reset asserted; a later reset action releases it
+  task automatic ahb_reset(input logic [1:0] which, input int length, input bit hold);
     if (which[1]) begin
       hresetn = 1'b0;
       ahb_reset_seen = 1'b1;
     end
     if (which[0]) core_reset_request = 1'b1;
     repeat (length) @(negedge hclk);
+    if (hold) return;
     hresetn = 1'b1;
     core_reset_request = 1'b0;
   endtask
@@ -516,11 +560,16 @@ module geranium_pucch_tb;
           ahb_transfer(arg[11:0], 1'b0, 3'd2, 32'h0, read_data, error);
           condition = !error && ((read_data & action[63:32]) === (action[31:0] & action[63:32]));
         end
-        KIND_RESET: ahb_reset(arg[1:0], action[31:0]);
+        KIND_RESET: ahb_reset(arg[1:0], action[31:0], arg[2]);
         KIND_AT_LEAST:
           if (counter(arg[4:0]) < action[63:0])
             fail($sformatf("action %0d: counter %0d is %0d, expected at least %0d", i, arg[4:0],
                            counter(arg[4:0]), action[63:0]));
+        KIND_AT_MOST:
+          if (counter(arg[4:0]) > action[63:0])
+            fail($sformatf("action %0d: counter %0d is %0d, expected at most %0d", i, arg[4:0],
+                           counter(arg[4:0]), action[63:0]));
+        KIND_PIPELINED: ahb_pipelined(arg[11:0], action[31:0], arg[12], action[43:32], action[95:64], action[44]);
         KIND_IDLE: repeat (action[31:0]) @(negedge hclk);
         KIND_WAIT: wait_counter(arg[4:0], action[63:0], 1'b1);
         KIND_SIGNAL: counters[arg[3:0]]++;
@@ -650,7 +699,7 @@ module geranium_pucch_tb;
     foreach (counters[i]) counters[i] = 0;
     load_case();
 
-    ahb_reset(2'b11, 20);
+    ahb_reset(2'b11, 20, 1'b0);
     repeat (4) @(negedge clk);
     checks_on = 1'b1;
 

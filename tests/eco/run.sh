@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # usage: tests/eco/run.sh
-# ECO_SRC names the patched copy that make eco-source writes (build/eco/src by default).
+# ECO_SRC names another source tree; the project's own sources by default.
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 here=tests/eco
-source=${ECO_SRC:-build/eco/src}
+source=${ECO_SRC:-.}
 build=build/eco_guard
 modules="sync_2ff reset_sync ahb_regs desc_fifo"
 limit=${GUARD_TIMEOUT:-1800}
@@ -44,10 +44,10 @@ for file in guard.sby guard_proof.sv guard.patch guard-broken.patch; do
   [ -f $here/$file ] || report FAIL "$here/$file is missing"
 done
 for module in $modules; do
-  [ -f $source/rtl/$module.sv ] || report FAIL "$source/rtl/$module.sv is missing (make eco-source)"
+  [ -f $source/rtl/$module.sv ] || report FAIL "$source/rtl/$module.sv is missing"
 done
 if [ -f $source/rtl/ahb_regs.sv ] && ! grep -q 'desc_next' $source/rtl/ahb_regs.sv; then
-  report FAIL "$source/rtl/ahb_regs.sv has no range check, so it is not the patched copy"
+  report FAIL "$source/rtl/ahb_regs.sv has no range check, so it predates release 1.1"
 fi
 [ "$failed" -eq 0 ] || finish
 

@@ -149,7 +149,7 @@ title and section.
        the whitened hypothesis decoded 198 of 200 format 2 occasions and
        the rule reported 66 of them correctly.
      - high
-     - Each metric is compared relative to the sum of |r(i)| of its own
+     - Each metric is compared relative to the sum of \|r(i)\| of its own
        inputs (Geranium-PUCCH specification, report selection). The same
        study reports 197 of 200 with the new rule, and no point of the
        study is worse than with the bare rule.

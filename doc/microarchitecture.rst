@@ -79,7 +79,7 @@ Results (polar_decoder and rm_decoder to report_select). ``res_valid``,
 ``res_hyp`` (0 whitened, 1 unwhitened), ``res_crc_ok``,
 ``res_metric[15:0]``, ``res_payload[52:0]``. Whitened before unwhitened,
 both before the occasion's report cycle. The Reed-Muller decoder also gives
-``rm_res_scale[12:0]``, the sum of |r(i)| of that hypothesis' 32 inputs,
+``rm_res_scale[12:0]``, the sum of \|r(i)\| of that hypothesis' 32 inputs,
 which it adds up while it reads the channel LLRs. Report selection registers
 the unwhitened Reed-Muller result and pushes its choice one cycle later, so
 that the two 13 x 13 bit products start from its own registers.

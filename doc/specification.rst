@@ -210,9 +210,9 @@ pass a 32-point Hadamard transform ``H[w] = sum over v of x[v] (-1)^popcount(w a
 with w = sum over k = 1..5 of a(k) 2^(k-1). Only w below 2^(K-1) is
 searched when K <= 6, and only mv below 2^(K-6) when K > 6.
 
-The decision is the (mv, w) with the largest |H[w]|, the first in the order
+The decision is the (mv, w) with the largest \|H[w]\|, the first in the order
 mv ascending then w ascending when several are equal, and a(0) = 1 exactly
-when that H[w] is negative. The hypothesis metric is that |H[w]| (13 bits).
+when that H[w] is negative. The hypothesis metric is that \|H[w]\| (13 bits).
 
 Polar decoder
 -------------
@@ -273,8 +273,8 @@ Report selection
 Polar: if exactly one hypothesis has crc_ok, it is reported; otherwise the
 lower hypothesis metric wins, the whitened hypothesis on a tie.
 Reed-Muller: each hypothesis metric H is compared relative to the scale S
-of its own inputs, the sum of |r(i)| over its 32 decoder inputs, which is
-the largest |H[w]| that those inputs allow. The whitened hypothesis wins
+of its own inputs, the sum of \|r(i)\| over its 32 decoder inputs, which is
+the largest \|H[w]\| that those inputs allow. The whitened hypothesis wins
 when ``H(whitened) S(unwhitened) >= H(unwhitened) S(whitened)``, so also on
 a tie, unless its own scale is 0 and the other's is not. Otherwise the
 unwhitened one wins. crc_ok is reported as 0. The two hypotheses' inputs

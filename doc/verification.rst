@@ -127,8 +127,8 @@ Kind       Argument                    Data
                                        95:64
 4 test     address 11:0                value 31:0 and mask 63:32 that set the condition
 5 reset    1 rst_n, 2 hresetn, 3 both  hclk cycles low
-           (hold 2: left low until the
-           next reset action)
+           (hold 2: left low until
+           the next reset action)
 6 check    counter 4:0                 fails unless the counter is at least the value 63:0
 7 pair     first address 11:0, its     first data 31:0, second address 43:32, its ERROR
            ERROR 12                    44, second data 95:64; the second write's address

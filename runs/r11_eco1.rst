@@ -36,26 +36,26 @@ runs and the four-state run on the patched copy; and the latency figures.
 the LEF equal to release 1.0's pin for pin, with its selftest failing on a
 spoiled abstract (``r11_eco1/view_checks.txt``).
 
-==============================  ====================  ====================
-Figure                          Release 1.0 (r10)     ECO 1 (r11)
-==============================  ====================  ====================
-placed instances                171,166               171,524 (430 added,
-                                                      72 removed)
-synthesized cells               141,981               142,335 (released
-                                                      netlist with the cones)
-standard-cell area              25,944 um2            25,976 um2
-setup, func SS / shift SS       +42.4 / +284.3 ps     +42.4 / +279.4 ps
-hold, func FF / shift FF        +9.7 / +9.7 ps        +9.7 / +9.7 ps
-hold, func SS / shift SS        +27.1 / +27.1 ps      +27.1 / +27.1 ps
-path-metric loop                +49.0 ps              +48.6 ps
-static IR drop                  1.08% (7.53 mV)       1.08% (7.53 mV)
-power (workload)                60.1 mW               60.1 mW
-hold buffers on scan paths      8,275                 8,275
-setup, fanout and slew repair   16,513                16,511
-hclk insertion, mean            200.1 ps              202.8 ps
-time to the final database      7 min 31 s (from RTL) 2 min 20 s (synthesis
-                                                      and ECO stages)
-==============================  ====================  ====================
+==============================  ======================  ====================
+Figure                          Release 1.0 (r10)       ECO 1 (r11)
+==============================  ======================  ====================
+placed instances                171,166                 171,524 (430 added,
+                                                        72 removed)
+synthesized cells               141,981                 142,335 (released
+                                                        netlist with the cones)
+standard-cell area              25,944 um2              25,976 um2
+setup, func SS / shift SS       +42.4 / +284.3 ps       +42.4 / +279.4 ps
+hold, func FF / shift FF        +9.7 / +9.7 ps          +9.7 / +9.7 ps
+hold, func SS / shift SS        +27.1 / +27.1 ps        +27.1 / +27.1 ps
+path-metric loop                +49.0 ps                +48.6 ps
+static IR drop                  1.08% (7.53 mV)         1.08% (7.53 mV)
+power (workload)                60.1 mW                 60.1 mW
+hold buffers on scan paths      8,275                   8,275
+setup, fanout and slew repair   16,513                  16,511
+hclk insertion, mean            200.1 ps                202.8 ps
+time to the final database      7 min 31 s (from RTL)   2 min 20 s (synthesis
+                                                        and ECO stages)
+==============================  ======================  ====================
 
 IR drop and power rest on the SRAMs' typical-only views and the specified
 2 mW per SRAM, so they are estimates. The ECO adds 5 s of cone extraction,

@@ -15,7 +15,7 @@ correlation metric. The whitened and unwhitened inputs come from
 differently scaled combiners, so under interference the unwhitened metric
 was often the larger one although only the whitened hypothesis had decoded
 the payload. The rule now compares each metric relative to the sum of
-|r(i)| of its own 32 inputs. In the RTL the Reed-Muller decoder adds up
+\|r(i)\| of its own 32 inputs. In the RTL the Reed-Muller decoder adds up
 that sum while it reads the channel LLRs, and report selection registers
 the unwhitened result and decides a cycle later.
 

@@ -15,6 +15,7 @@ set_design_rules -same_polarity
 
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+read_sdc $::env(SYNTH_RULES)
 
 synthesize -stages $::env(SYNTH_STAGES)
 

@@ -28,6 +28,7 @@ CLASSES = [
     "clock tree",
     "port buffers",
     "scan-port gates",
+    "scan enable tree",
     "other",
 ]
 
@@ -69,7 +70,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("synth", help="synthesized netlist")
     parser.add_argument("routed", help="routed netlist of the same design")
+    parser.add_argument("--limit", action="append", default=[], metavar="CLASS=COUNT",
+                        help="most cells of a class, e.g. 'setup and slew repair=12000'")
     args = parser.parse_args()
+    limits = {}
+    for text in args.limit:
+        kind, _, count = text.rpartition("=")
+        if kind not in CLASSES or not count.isdigit():
+            print(f"FAIL  limits  can't read '{text}'")
+            return 1
+        limits[kind] = int(count)
     try:
         synthesized = read_netlist(args.synth)
         routed = read_netlist(args.routed)
@@ -145,6 +155,8 @@ def main():
             kind = "port buffers"
         elif name.startswith(("scan_in_gate", "scan_out_gate")):
             kind = "scan-port gates"
+        elif name.startswith(("scan_en_root", "scan_en_column_buffer", "scan_en_leaf_buffer")):
+            kind = "scan enable tree"
         else:
             kind = "other"
         counts[kind] += 1
@@ -163,7 +175,12 @@ def main():
     if sum(counts.values()) != added or design + added == 0:
         print("FAIL  classes  the classes don't add up to the added cells")
         return 1
-    return 0
+    failed = 0
+    for kind, count in limits.items():
+        ok = counts[kind] <= count
+        failed += not ok
+        print(f"{'PASS' if ok else 'FAIL'}  {kind}  {counts[kind]} cells, at most {count}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

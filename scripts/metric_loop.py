@@ -8,6 +8,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
+    parser.add_argument("--min", type=float, default=0.0, help="least worst slack, in ps")
     args = parser.parse_args()
 
     try:
@@ -31,9 +32,9 @@ def main():
         print(f"FAIL path-metric loop: unparsed slack '{slack.group(1)}'")
         return 1
 
-    ok = value >= 0
+    ok = value >= args.min
     print(f"{'PASS' if ok else 'FAIL'} path-metric loop: worst setup slack {value:.1f} ps "
-          f"over {registers.group(1)} registers")
+          f"over {registers.group(1)} registers, at least {args.min:.1f} ps wanted")
     return 0 if ok else 1
 
 

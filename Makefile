@@ -27,16 +27,17 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHLx*
 
 SYNTH_NETLIST := $(RESULTS)/1_synth.v
 SYNTH_SDC := $(SDC_FUNC)
+SYNTH_RULES := constraints/design_rules.sdc
 SYNTH_STAGES := $(RESULTS)/synth_stages
 SYNTH_REFERENCE := $(RESULTS)/1_synth.ref.v
 
 export TOP RESULTS REPORTS PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_LIBS DONT_USE_CELLS \
-  SYNTH_NETLIST SYNTH_SDC SYNTH_STAGES SYNTH_REFERENCE SIGNOFF_SDC_DIR PYTHON
+  SYNTH_NETLIST SYNTH_SDC SYNTH_RULES SYNTH_STAGES SYNTH_REFERENCE SIGNOFF_SDC_DIR PYTHON
 
 FLOW_COMMON := flow/common.tcl $(CONSTRAINTS)
 STAMP = $(PYTHON) flow/stamp.py
 
-.PHONY: all synth floorplan place cts route final gds equiv ci signoff signoff-record growth survivors check-placed check-targets power-sources outline pictures versions clean FORCE
+.PHONY: all synth floorplan place cts route final gds equiv ci signoff signoff-record growth survivors check-placed check-targets power-sources outline pictures versions clean docs-check FORCE
 .DELETE_ON_ERROR:
 
 all: gds handoff-views
@@ -50,7 +51,7 @@ ifeq ($(LAYOUT_FROM_ECO),)
 
 # synthesis
 $(RESULTS)/1_synth.inputs: FORCE | $(REPORTS)
-	$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) -- $(TOP) "$(SYNTH_LIBS)" "$(DONT_USE_CELLS)"
+	$(STAMP) $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(SYNTH_RULES) -- $(TOP) "$(SYNTH_LIBS)" "$(DONT_USE_CELLS)"
 
 $(SYNTH_NETLIST): $(RESULTS)/1_synth.inputs
 	rm -rf $(SYNTH_STAGES)
@@ -77,8 +78,8 @@ $(eval $(call stage,2_4_power,$(RESULTS)/2_3_taps.odb,flow/power.tcl))
 $(eval $(call stage,3_1_place_global,$(RESULTS)/2_4_power.odb,flow/place_global.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(RESULTS)/3_1_place_global.odb,flow/scan_stitch.tcl flow/scan_chains.py))
 $(eval $(call stage,3_3_place_incremental,$(RESULTS)/3_2_scan_stitch.odb,flow/place_incremental.tcl))
-$(eval $(call stage,3_4_place_detail,$(RESULTS)/3_3_place_incremental.odb,flow/place_detail.tcl))
-$(eval $(call stage,4_cts,$(RESULTS)/3_4_place_detail.odb,flow/cts.tcl))
+$(eval $(call stage,3_4_place_detail,$(RESULTS)/3_3_place_incremental.odb,flow/place_detail.tcl flow/scan_enable.tcl))
+$(eval $(call stage,4_cts,$(RESULTS)/3_4_place_detail.odb,flow/cts.tcl flow/scan_reorder.tcl flow/scan_order.py flow/scan_chains.py $(RESULTS)/3_2_scan_stitch.chains))
 $(eval $(call stage,5_1_route_global,$(RESULTS)/4_cts.odb,flow/route_global.tcl))
 $(eval $(call stage,5_2_route_detail,$(RESULTS)/5_1_route_global.odb,flow/route_detail.tcl flow/cell_v1.py))
 $(eval $(call stage,6_final,$(RESULTS)/5_2_route_detail.odb,flow/final.tcl))
@@ -164,7 +165,7 @@ signoff-record: gds
 # checks that the sign-off command does not make
 # Every part runs, so that one failure does not hide the others, and the target fails if any did.
 OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-agreement-selftest \
-  own-growth own-bench own-latency
+  own-growth own-bench own-latency own-power own-docs own-free own-scan-order
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -172,9 +173,13 @@ own-checks:
 	  if [ $$status -ne 0 ]; then echo "own checks: FAIL"; else echo "own checks: PASS"; fi; exit $$status
 
 own-scan: $(RESULTS)/6_final.odb scripts/scan_shift.py tests/scan/scan_shift_tb.sv
-	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/3_2_scan_stitch.chains \
+	$(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/4_cts.chains \
 	  --models $(PLATFORM_DIR)/verilog/stdcell --macros tb/macros --bench tests/scan/scan_shift_tb.sv \
 	  --work $(BUILD)/scan_shift --simulator "$(SIM_RUN)" --timeout 3600
+
+# the routed netlist's chains, flop for flop, against the order that the clock-tree step wrote
+own-scan-order: $(RESULTS)/6_final.odb scripts/scan_trace.py
+	$(PYTHON) scripts/scan_trace.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/4_cts.chains
 
 SLVT_LIMIT := 0.32
 own-vt: $(RESULTS)/6_final.odb scripts/vt_share.py
@@ -185,8 +190,8 @@ own-utilization: $(RESULTS)/6_final.odb scripts/utilization.py
 	$(PYTHON) scripts/utilization.py --floorplan $(REPORTS)/2_1_floorplan.json --facts $(RESULTS)/6_final.facts.tsv
 
 # slow corner, extracted parasitics
-$(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/final_timing.tcl $(FLOW_COMMON)
-	rm -f $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt
+$(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.free.rpt &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/final_timing.tcl $(FLOW_COMMON)
+	rm -f $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.free.rpt
 	$(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/6_final.timing.log scripts/final_timing.tcl > /dev/null \
 	  || (tail -20 $(REPORTS)/6_final.timing.log; exit 1)
 
@@ -197,8 +202,12 @@ own-clocks: $(REPORTS)/6_final.clock.rpt scripts/clock_tree.py
 own-targets:
 	$(MAKE) --no-print-directory CHECK_STAGE=6_final check-targets
 
+METRIC_LOOP_MIN_PS := 35
+own-free: $(REPORTS)/6_final.free.rpt scripts/free_electrical.py
+	$(PYTHON) scripts/free_electrical.py $<
+
 own-metric: $(REPORTS)/6_final.metric.rpt scripts/metric_loop.py
-	$(PYTHON) scripts/metric_loop.py $<
+	$(PYTHON) scripts/metric_loop.py $< --min $(METRIC_LOOP_MIN_PS)
 
 # the flow's final slack in each sign-off mode and corner, one session each, against the sign-off's
 MODE_CORNERS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode).$(corner)))
@@ -220,8 +229,12 @@ own-agreement-selftest: scripts/agreement_selftest.py scripts/slack_agreement.py
 	$(PYTHON) scripts/agreement_selftest.py
 
 # cells that the layout flow added, by kind
+# The limits are release 1.2's targets (Geranium-PUCCH specification, Release 1.2 targets).
+GROWTH_LIMITS := --limit 'hold buffers on scan shift paths=1000' --limit 'hold buffers at SRAM inputs=1720' \
+  --limit 'setup and slew repair=12000'
 $(REPORTS)/6_final.growth.rpt: $(RESULTS)/6_final.odb scripts/cell_growth.py
-	$(PYTHON) scripts/cell_growth.py $(SYNTH_NETLIST) $(RESULTS)/6_final.v > $@.part || (cat $@.part; exit 1)
+	$(PYTHON) scripts/cell_growth.py $(SYNTH_NETLIST) $(RESULTS)/6_final.v $(GROWTH_LIMITS) > $@.part \
+	  || (cat $@.part; exit 1)
 	mv $@.part $@
 
 growth: $(REPORTS)/6_final.growth.rpt
@@ -237,6 +250,15 @@ own-bench:
 # the runs that answer the surviving mutants of the sign-off's mutant check
 survivors:
 	SIM_RUN="$(SIM_RUN)" tests/survivors/run.sh
+
+# the sign-off's workload power by group (clock network, registers, combinational, macros)
+POWER_LIMIT_MW := 60.0
+own-power: scripts/power_groups.py
+	$(PYTHON) scripts/power_groups.py $(SIGNOFF_OUT) --netlist $(RESULTS)/6_final.v --limit $(POWER_LIMIT_MW)
+
+# every document renders without a warning
+own-docs docs-check: scripts/render_docs.py
+	$(PYTHON) scripts/render_docs.py
 
 # reads the logs of the last tests/run_bench.sh, which must be newer than the RTL and the bench
 own-latency: scripts/report_latency.py

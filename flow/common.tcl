@@ -3,6 +3,11 @@ set results $::env(RESULTS)
 set reports $::env(REPORTS)
 set top $::env(TOP)
 
+# hold margin of the flow's repairs, in ps
+# The flow's hold slack at the fast corner differed from sign-off's by at most 3.0 ps in run r12
+# (own-agreement), so 5 ps keeps 2 ps over that difference. own-agreement fails above 5 ps.
+set hold_margin 5
+
 set vt_tags {R L SL}
 set vt_names {RVT LVT SLVT}
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeram7_128x64}

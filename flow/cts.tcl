@@ -74,6 +74,7 @@ proc nearest_leaf {inst root source} {
 # 70 ps of slew at the typical corner (run r4, clocks check), over the 60 ps limit.
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
+set sram_buffers {}
 foreach {inst net} $sram_clocks {
   set leaf [nearest_leaf $inst [clock_root $net] [clock_source $net]]
   if {$leaf eq ""} {
@@ -111,6 +112,7 @@ foreach {inst net} $sram_clocks {
   $clock_pin connect $buffered
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
+  lappend sram_buffers $inst $buffer
   puts "cts: [$inst getName] on clkbuf_sram_$index, fed by [$feed getName] beside leaf [$leaf getName]"
   incr index
 }
@@ -121,13 +123,84 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# scan chains by clock leaf
+source flow/scan_reorder.tcl
+
+# earlier clock for the srams
+# The macros want 50 ps of hold on every input at every corner, which the registers that feed them
+# miss by about their clock-to-output. Each sram buffer is moved up the tree, one buffer level at a
+# time, while its input hold misses the flow's margin, its input setup stays above 20 ps (the
+# setup repair's 10 ps and as much again for the routes) and the hold of the registers that its
+# outputs reach stays above 30 ps. That hold binds at the slow corner, where the tree is slower and
+# the macro's clock-to-output is not.
+proc sram_pins {inst direction} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] eq $direction && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc worst {pins property} {
+  set value 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $value} {
+      set value $slack
+    }
+  }
+  return $value
+}
+
+set sram_plan [open $reports/4_cts.sram_clock.rpt w]
+puts $sram_plan "macro buffer levels_up feed input_setup input_hold input_hold_before output_setup output_hold"
+set sram_setup_floor 20
+set sram_output_hold_floor 30
+foreach {inst buffer} $sram_buffers {
+  set inputs [sram_pins $inst input]
+  set outputs [sram_pins $inst output]
+  set hold_before [worst $inputs slack_min]
+  set levels 0
+  while {1} {
+    set feed [[$buffer findITerm A] getNet]
+    set driver ""
+    foreach pin [$feed getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {[worst $inputs slack_min] >= $hold_margin} break
+    set setup_before [worst $inputs slack_max]
+    set parent [[$driver findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $parent
+    estimate_parasitics -placement
+    set setup_after [worst $inputs slack_max]
+    set output_hold [worst $outputs slack_min]
+    if {($setup_after < $sram_setup_floor && $setup_after < $setup_before) || $output_hold < $sram_output_hold_floor} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    incr levels
+  }
+  puts $sram_plan [format "%s %s %d %s %.1f %.1f %.1f %.1f %.1f" [$inst getName] [$buffer getName] $levels \
+    [[[$buffer findITerm A] getNet] getName] [worst $inputs slack_max] [worst $inputs slack_min] $hold_before \
+    [worst $outputs slack_max] [worst $outputs slack_min]]
+}
+close $sram_plan
 report_clock_skew > $reports/4_cts.skew.rpt
 
 # timing repair at the slow and fast corners
 # SRAM inputs need hold margin at every corner, and shift paths are repaired with them because
 # the flow leaves scan_en free.
 repair_timing -setup -setup_margin 10 -max_passes 200
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -59,12 +59,12 @@ ECO_RUN = RESULTS=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) ECO_START=$(RESULTS)/6_fin
   $(TIMEOUT) $(PNR_RUN)
 
 $(ECO_BUILD)/7_1_eco_netlist.inputs: $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_cones.tcl FORCE | $(ECO_REPORTS)
-	$(STAMP) $@ $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_cones.tcl $(RESULTS)/3_2_scan_stitch.chains flow/eco_netlist.tcl \
+	$(STAMP) $@ $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_cones.tcl $(RESULTS)/4_cts.chains flow/eco_netlist.tcl \
 	  $(FLOW_COMMON) -- $(ECO_SCAN_CHAIN) $(ECO_CLOCK_FROM) $(ECO_PREFIX)
 
 $(ECO_BUILD)/7_1_eco_netlist.odb: $(ECO_BUILD)/7_1_eco_netlist.inputs
-	ECO_CONES=$(ECO_BUILD)/eco_cones.tcl ECO_CHAINS_IN=$(RESULTS)/3_2_scan_stitch.chains \
-	  ECO_CHAINS_OUT=$(ECO_BUILD)/3_2_scan_stitch.chains ECO_SCAN_CHAIN=$(ECO_SCAN_CHAIN) ECO_CLOCK_FROM=$(ECO_CLOCK_FROM) \
+	ECO_CONES=$(ECO_BUILD)/eco_cones.tcl ECO_CHAINS_IN=$(RESULTS)/4_cts.chains \
+	  ECO_CHAINS_OUT=$(ECO_BUILD)/4_cts.chains ECO_SCAN_CHAIN=$(ECO_SCAN_CHAIN) ECO_CLOCK_FROM=$(ECO_CLOCK_FROM) \
 	  ECO_CHANGES_OUT=$(ECO_REPORTS)/7_1_eco_netlist.changes \
 	  $(ECO_RUN) -log $(ECO_REPORTS)/7_1_eco_netlist.log flow/eco_netlist.tcl > /dev/null \
 	  || (tail -30 $(ECO_REPORTS)/7_1_eco_netlist.log; exit 1)

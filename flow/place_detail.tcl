@@ -4,6 +4,8 @@ load_stage 3_3_place_incremental
 layout_settings
 estimate_parasitics -placement
 
+source flow/scan_enable.tcl
+
 # port buffers and electrical repair
 buffer_ports
 repair_design -slew_margin 10 -cap_margin 10

@@ -4,7 +4,8 @@ load_stage 3_2_scan_stitch
 layout_settings
 
 # the stitched chains and their gates join the placement
-global_placement -incremental -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+# no repair in the placer, as in the first global placement
+global_placement -incremental -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 report_stage 3_3_place_incremental

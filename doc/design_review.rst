@@ -376,3 +376,216 @@ of the bench run ``descriptors``.
      - The flow's timing of the ECO layout met setup with +42.3 ps at the
        slow corner; the ECO's sign-off runs every check of the release.
      - ECO sign-off
+
+Review of the release 1.2 clock and scan plan
+---------------------------------------------
+
+The Clocks and Scan sections of the physical and clocking plan, the
+scripts that carry them out and the integration notes were reviewed before
+release 1.2 was laid out, by a reviewer who had no part in the plan. The
+cases were worked on the kit's Liberty files and on the clock-tree stage of
+the trial layout r13a (its clock-tree stage, placement parasitics, the
+flow's constraints with ``scan_en`` free unless a row says otherwise). No
+routed release 1.2 layout existed, so every layout figure below is a
+placement estimate. The fixes were made before the layout of run r13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 40 18
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **The scan_en trunk and the moved port gates break the slew limit,
+       and no check sees it.** The root BUFx16f sits at the ``scan_en``
+       pin (x = 150 um, south edge) and drives the 16 column buffers
+       across the core on one net of 105 fF. The column buffers' inputs
+       see 785 to 1,080 ps of slew at SS against the 320 ps limit. The
+       reorder moves each chain's port gates to its new first and last
+       flop, but their B pins stay on the leaf net that was chosen for
+       their old place: ``scan_in_gate14`` now stands at x = 264 um and
+       is still driven by ``scan_en_leaf_buffer0`` at x = 15 um, with
+       759 ps of slew. Twelve scan-in gates lie between 345 and 759 ps.
+       That is 28 violations with ``scan_en`` free, and none under
+       ``constraints/shift.sdc``. With ``scan_en`` held constant, the
+       timer gives these pins no slew (0.0 ps at
+       ``scan_en_column_buffer15/A``), so sign-off's electrical check and
+       the flow's final reports, which both use the mode constraints,
+       cannot see the tree. Nothing in the tree is timed in any mode.
+       ``scan_en`` has no input delay in the flow, and it is constant in
+       both sign-off modes. The leaf nets themselves hold. A BUFx12f with
+       115 to 120 SE pins (1.02 fF each at SS) drives 140 to 190 fF, with
+       195 to 220 ps at its output and 197 to 308 ps at the farthest pin.
+       Only ``scan_en_leaf_buffer110`` is above the repair's 288 ps. The
+       column BUFx16f nets carry 17 to 89 fF, with at most 266 ps at a
+       leaf buffer input.
+     - high
+     - Done in part. ``flow/scan_enable.tcl`` builds the tree from the
+       pin: a root BUFx16f at the port buffer, 16 column BUFx16f and leaf
+       BUFx12f of at most 120 loads. Only the leaf nets are kept from the
+       placement repair, so the root and column nets are buffered to the
+       slew limit like any other net. After the reorder each moved port
+       gate's B pin is reconnected to the nearest leaf net. The new own
+       check ``own-free`` reads the final electrical report with
+       ``scan_en`` and ``test_mode`` free and fails on any violation. Not
+       done: ``scan_en`` still has no timed check in any mode (listed in
+       the README's open items).
+     - ``own-free``. On run r13 it failed with nine violations, none on
+       the scan enable tree: pointer memory write-data nets, which
+       sign-off's electrical check also failed. The route stage now
+       repairs slew on the global routes' parasitics.
+   * - **The scan shift simulation does not prove the new order.**
+       ``scripts/scan_shift.py`` reads only the chain lengths from
+       ``4_cts.chains``. It then checks that each chain of the netlist
+       shifts after that many cycles, inverted when the length is odd.
+       The netlist is compared with itself, and the order in the file is
+       never read. Two flops swapped within a chain, or exchanged between
+       two chains of equal length, keep every length and parity, so the
+       check passes. Moving one flop from chain 3 to chain 4 was caught
+       (1,830 and 1,833 flops)
+       only because the lengths changed. A chain of mixed domains is not
+       caught either. The plan's sentence "the scan shift simulation
+       ... reads that order, so it proves it" is wrong.
+     - high
+     - Done. ``scripts/scan_trace.py`` (own check ``own-scan-order``)
+       walks each chain of the routed netlist from its scan input gate
+       through SI, the flop outputs and any buffers or inverters to its
+       scan output gate, and compares the flops with ``4_cts.chains`` one
+       by one, with their clock domains and the port-to-port inversion.
+       The plan says what each of the two checks proves.
+     - ``own-scan-order``; seen failing on a copy of the chain file with
+       two flops swapped
+   * - **The SRAM climb does not check hold at the registers that the
+       macros drive, and SS is the binding corner.** The fakeram views
+       are typical only, with a flat 218 ps clock-to-output (196.2 ps
+       with the early derate of 0.90) at every corner, while the tree
+       slows by about 1.7 times from FF to SS. After two levels,
+       ``u_cmap`` is clocked at 310.5 ps (SS, early) and
+       ``u_polar.frozen_flags[255]`` at 453.9 ps (late). Its hold slack
+       is +91.7 ps at SS against +130.1 ps at FF. One more BUFx12 level
+       (about 60 ps at SS) would leave about 30 ps. The outputs gain for
+       setup only. At SS the worst output hold over the nine macros is
+       91.7 to 187.2 ps. The worst input setup is +229.5 ps
+       (``u_pllr0``) to +594.8 ps (``u_dbits``), so input setup is not
+       what limits the climb, and the 20 ps floor never came close on
+       this layout.
+     - medium
+     - Done. The climb is undone when the worst hold slack at the macro's
+       output fan-out, over both corners loaded (SS and FF), falls below
+       30 ps. ``4_cts.sram_clock.rpt`` has that column. The plan's
+       sentence on the outputs covers setup only.
+     - ``4_cts.sram_clock.rpt`` (run r13: 131.5 to 211.1 ps)
+   * - **The SRAM setup floor and the flow's setup margins sit below
+       release 1.2's target.** The climb keeps macro input setup above
+       20 ps at SS. The CTS and global-route repairs aim at 10 and 5 ps.
+       The Release 1.2 targets ask for +30 ps in the functional mode at
+       SS, which ``signoff/geranium_pucch.toml`` also checks. A climb
+       that ends between 20 and 30 ps passes the flow and fails the goal.
+       The trial layout's worst setup after CTS is already +24.5 ps at
+       SS (its ``4_cts.summary.rpt``), before any routing.
+     - medium
+     - Not changed, listed. The floor and the repair margins stay at 20,
+       10 and 5 ps. The goal ``setup_slack_func_SS_ns`` (at least
+       0.030 ns) in the project's sign-off configuration fails a layout
+       that ends below the target.
+     - the goal; run r13: +40.1 ps at SS in sign-off
+   * - **The 5 ps hold margin is not the margin that closes hold, and
+       own-agreement does not bound it.** ``flow/route_global.tcl``
+       still repairs hold with ``-hold_margin 10``. ``$hold_margin``
+       (5 ps) is used only at CTS, on placement parasitics, where it
+       does not cover the flow-to-sign-off difference that the plan
+       derives it from. ``scripts/slack_agreement.py`` compares only the
+       worst hold slack of each mode and corner. If the flow's worst is
+       +7.8 ps on one link and sign-off's is +5.0 ps on another whose
+       flow slack is +12 ps, the check reports 2.8 ps and passes, while
+       that link differs by 7 ps. Shift links are otherwise timed alike
+       in the flow and in sign-off. Hold on a same-clock link does not
+       depend on the period (1.25 or 10 ns). The SDFH's unconditional SI
+       hold arc applies with ``scan_en`` free or at 1, and the 8 ps hold
+       uncertainty is the same. A link can therefore pass the flow and
+       fail sign-off only through a per-path difference that exceeds the
+       slack left by the last repair. The reverse is only extra cells,
+       because the flow times shift links at 1.25 ns setup with 250 ps
+       port budgets.
+     - medium
+     - Done in part. The route stage repairs hold to ``$hold_margin``.
+       ``own-agreement`` still compares only the worst slack of each mode
+       and corner, not endpoint by endpoint (listed in the README's open
+       items).
+     - ``own-agreement`` (run r13: largest difference 3.1 ps);
+       sign-off's hold check
+   * - **The leaf order is keyed on the wrong arrival, so crossing links
+       are misjudged.** ``scan_reorder.tcl`` stores one early arrival per
+       leaf (the smallest over the corners). Hold on a link depends on
+       the late capture minus the early launch, less the common-path
+       credit. For ``u_cmap_link.cm_data[123]`` to
+       ``u_polar.parity_flags[237]`` (chain 13) the table gives 14.2 ps
+       between the leaves. At FF the launch clock is early at 230.3 ps
+       and the capture clock late at 279.1 ps, and the paths share only
+       up to ``clkbuf_1_0__f_clk`` (8.3 ps of credit), so the link sees
+       40.6 ps. With a clock-to-QN of 41.1 ps, an SI hold of 8.5 ps and
+       8 ps of uncertainty, it misses by 16.0 ps. It took two BUFx4 hold
+       buffers (38.3 ps) and ended at +22.3 ps. A link that the report
+       counts as late to early can still lose up to about a tenth of its
+       non-common latency (about 20 ps at FF across a clock gate).
+       Chains remain correct, so only buffers are lost. The trial layout
+       has 1,602 crossing links (418 of them early to late, as the
+       report counts them) and 1,271 hold buffers after CTS, against
+       9,832 without the reorder (the same stage without the reorder).
+     - low
+     - Not changed, listed. The order still uses one early arrival per
+       leaf. The hold buffers that it costs are counted against the
+       target.
+     - ``own-growth`` (run r13: 1,984 crossing links, 987 hold buffers
+       on shift paths against at most 1,000)
+   * - **The hand-off model's clock insertion delay is now set by an
+       SRAM, and the notes' figures need a release 1.2 entry.**
+       ``flow/handoff_model.tcl`` takes the insertion range over the
+       register and macro clock pins. Without derates at CTS, the
+       earliest ``clk`` register pin is at 229.8 ps (FF) and 389.0 ps
+       (SS), and the earliest macro pin at 199.2 ps (``u_chllr``, FF)
+       and 326.8 ps (``u_cmap``, SS). The model's minimum therefore falls
+       by about 31 ps at FF and 62 ps at SS, and no port register sits on
+       those pins. Port arcs do not pass through an SRAM, so their setup,
+       hold and clock-to-output change only through the tree itself. The
+       SDC reference registers are chosen without macros and are not
+       moved by the climb. It was not checked whether the model writer's
+       own insertion delay includes the macro pins. In release 1.0 the
+       macros lay inside the register range, so the Liberty check's
+       0.00 ps did not test this.
+     - medium
+     - The integration notes give release 1.2's reference pins, mean
+       arrivals and insertion delays from its own hand-off run, and say
+       that the minimum may be an SRAM clock pin.
+     - ``make handoff`` on the release 1.2 layout; integration notes
+   * - **Each climb adds a long stub to a high clock net after the skew
+       report and the leaf measurements.** The four path LLR buffers all
+       hang on ``clknet_2_4_0__030264_``, 36 to 90 um from its driver.
+       ``clkbuf_sram_5`` takes 52.8 ps at FF, more than a tree level. At
+       TT the SRAM buffers' inputs see 58 to 78 ps of slew. The macro
+       clock pins see 21 to 22 ps, so the 60 ps clock-pin limit holds.
+       ``4_cts.skew.rpt`` and the reorder's arrivals are taken before the
+       climb, so neither sees it.
+     - low
+     - Done in part. The skew report is written after the climb. No
+       buffer is placed beside the feed net's driver (listed).
+     - ``4_cts.skew.rpt``; sign-off's clocks check
+   * - **The reorder leaves six functional nets without a load.** The
+       trial run's ``4_cts.log`` reports "functional net net23352 kept
+       without a load" and five more. The cause and the nets' drivers
+       were not traced.
+     - low
+     - Not traced (listed). Run r13's reorder removed one repeater and
+       one net without a load and kept no functional net without a load.
+     - ``4_cts.log``; sign-off's structure check
+
+Cases that held on the trial layout: every chain rule of the reorder
+(16 chains, chains 0 to 14 on ``clk`` with 1,831 or 1,832 flops, chain 15
+with all 1,189 ``hclk`` flops, each of the 31 synchronizer first stages
+directly ahead of its second stage, seven of those pairs on two leaves, and
+no chain ending on a first stage), the chain-end registers within 16.4 ps
+of their clock's mean at SS, TT and FF (the sign-off limit is 30 ps), hold
+at TT (worst +13.7 ps against +7.7 ps at FF after the CTS repair) and the
+clock-pin slew at TT (at most 33.7 ps). Sign-off on a routed layout,
+``make handoff`` and the model writer's insertion delay were not run.

@@ -261,9 +261,40 @@ views only.
 
 The ``clk`` tree is rooted at the west pin and serves every flop and all
 nine macros. The macros' clock pins hang on the register tree, each behind a
-buffer of its own fed from a branch of the nearest registers, and are not
-given a tree of their own, because a separate macro tree spreads their
-arrival times against the flops that read them and costs hold buffers.
+buffer of its own, and are not given a tree of their own, because a separate
+macro tree spreads their arrival times against the flops that read them and
+costs hold buffers.
+
+Each macro's clock arrival is planned from its own paths. Every macro input
+needs 50 ps of hold at every corner, while the registers that drive it are
+clocked from the same leaves and change about one clock-to-output (25 to
+40 ps) after the edge. With the macro clocked at its neighbours' leaf, each
+input therefore needed about 2.3 hold buffers in release 1.1 (3,440 in
+all). Release 1.2 feeds each macro's buffer earlier, from a net higher in
+the tree. The clock-tree step starts from the net that feeds the nearest
+register leaf and moves the buffer's input up one buffer level at a time,
+as long as the macro's inputs still miss the flow's hold margin and their
+setup slack at the slow corner stays above 20 ps (the setup repair's 10 ps
+and as much again for routing). A move that takes the setup below that is
+taken back, and so is one that leaves less than 30 ps of hold at the
+registers that the macro's outputs reach. That hold binds at the slow
+corner, because the macros' clock-to-output (218 ps in their typical-only
+views) does not slow down with the tree. The outputs gain setup from the
+earlier clock. The climb stops at a clock gate, so each macro keeps its
+unit's enable. The
+step writes the chosen net, the number of levels and the slacks of each
+macro to ``4_cts.sram_clock.rpt``. The hand-off timing models and SDC files
+are written from the routed layout and so carry the new latencies.
+
+The flow repairs hold to a margin of 5 ps at both corners, in place of the
+15 ps of release 1.1. The margin covers the difference between the flow's
+hold slack and sign-off's, which was at most 3.0 ps at the fast corner in
+run r12. The flow's own agreement check fails when that difference exceeds
+5 ps, so a layout on which the margin no longer covers it does not pass.
+After global routing the flow repairs slew and capacitance once more on the
+routes' parasitics, then setup and hold: in run r13 placement's estimate
+had left nine memory write-data pins, on x1 drivers 36 um from the macro,
+up to 36 ps over the slow corner's 320 ps limit once routed.
 Clock nets are routed on M5 and M6 where possible, since those layers have
 less than half the resistance per micron of M2 and M3. The ``hclk`` tree
 serves only ``u_regs``, ``u_desc_fifo`` and the ``hclk`` side of
@@ -306,9 +337,33 @@ storage and code-map staging). In run r8 it holds 1,188 flops and chains 0
 to 14 hold 1,831 or 1,832 each, so the ``clk`` chains set the shift time
 per pattern.
 
-``scan_en`` and ``test_mode`` enter on the south edge and get buffer trees.
-In test mode every clock gate is open and the reset synchronizers are
-bypassed.
+The chains are ordered again once the clock tree is built, before hold
+repair. Consecutive flops on different clock leaves see the skew between
+those leaves, up to about 40 ps, against a shift path of one clock-to-output,
+and in release 1.1 a third of the links crossed leaves, which took 8,275
+hold buffers. The new order keeps the sixteen chains, their domains, the
+balance within each domain and the synchronizer rule, and links the flops
+of one leaf together wherever possible. The step writes the new order to
+``4_cts.chains`` and reports the links that still cross leaves. The scan
+shift simulation on the routed netlist proves each chain's length and
+polarity in that order, and a trace of the routed netlist's chains compares
+them with the file flop for flop. The chains' port gates move with the
+chain ends and take ``scan_en`` from the leaf buffer nearest to them.
+
+``scan_en`` enters on the south edge and has a designed distribution,
+because it only has to settle within the 10 ns shift period and is held
+constant in the functional mode. The pin drives one root buffer (BUFx16f),
+the root drives one buffer at the middle of each of 16 columns of the core
+(BUFx16f), and each column buffer drives the leaf buffers of its column
+(BUFx12f), each at the centre of at most 120 scan enable pins. The leaf
+nets and buffers are marked so that the repairs leave them alone. The root
+and column nets cross the core and need repeaters on their wires, which the
+repair adds. Both sign-off modes hold ``scan_en`` constant, and the timer
+then gives its nets no slew, so the flow's final report checks slew and
+capacitance with ``scan_en`` and ``test_mode`` free. In release 1.1 the
+repair built a tree of 1,838 buffers on ``scan_en``, 27 levels deep.
+``test_mode`` gets a buffer tree from the repair. In test mode every clock
+gate is open and the reset synchronizers are bypassed.
 
 Report latency
 --------------

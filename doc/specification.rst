@@ -386,3 +386,32 @@ cells (429 gates of the new cones and the new register) and removed 73
 gates of the old cones. The new cones hold their own copy of the address
 decode and the queue and busy logic that they read, because a cone is
 copied whole down to registers and ports.
+
+Release 1.2 targets
+-------------------
+
+Release 1.2 has the function of release 1.1, with the range check merged
+into the sources, on a new layout at the same outline, pins and clocks. It
+recovers area that the layout flow added for hold and repair, and is signed
+off against these targets as well as against the block's limits:
+
+==============================================  ====================================
+Item                                            Target
+==============================================  ====================================
+function, latency, throughput                   release 1.1's, bit-exact, latency
+                                                at most 3,500 cycles
+die, core, ports, pin sides and order           as in release 1.1, the abstract's
+                                                pins and size equal to release 1.1's
+hold buffers on scan shift paths                at most 1,000
+hold buffers at SRAM inputs                     at most 1,720
+setup, fanout and slew repair cells             at most 12,000
+standard-cell area                              at most 25,200 um2
+workload power (estimate)                       at most 60.0 mW, reported by group
+setup slack, func mode, slow corner             at least +30 ps
+path-metric loop, no exception                  at least +35 ps
+hold, every mode and corner                     met
+==============================================  ====================================
+
+Release 1.1 had 8,275, 3,440 and 16,511 cells in the three classes of the
+layout flow's own cells, 25,976 um2 of cells and 60.07 mW, with +42.4 ps of
+setup slack and +48.6 ps on the loop (run r12).

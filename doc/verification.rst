@@ -563,9 +563,18 @@ and every ``scan_out`` is sampled on the same edge. The run lasts the longest
 chain plus 512 cycles. ``scripts/scan_shift.py`` then searches every delay
 and both polarities at which the output repeats the input until the end of
 the run, and requires exactly one match, at the chain length from
-``3_2_scan_stitch.chains``. Each SDFH inverts, so a chain of odd length
-inverts. The simulation is four-state from an unknown start, so an unknown
-output never matches. The kit models only its RVT cells, so the script
+``4_cts.chains``, the order that the clock-tree step writes after it
+re-orders the chains by clock leaf. Each SDFH inverts, so a chain of odd
+length inverts. The simulation sees only each chain's length and polarity,
+so two flops swapped within a chain, or between chains of equal length,
+would pass it. ``scripts/scan_trace.py`` (own check ``own-scan-order``)
+covers the order: it walks every chain of the routed netlist from its
+``scan_in`` port through the SI pins, the QN outputs and any repeaters to
+its ``scan_out`` port, and compares the flops one by one with
+``4_cts.chains``. It fails on a swapped pair, a flop moved to another
+chain, a rewired SI pin and swapped ports. It reads only the scan data
+pins, so a flop's SE or clock pin is not checked there. The simulation is
+four-state from an unknown start, so an unknown output never matches. The kit models only its RVT cells, so the script
 writes a cell library under the build folder in which the LVT and SLVT names
 are copies of the RVT models.
 

@@ -28,11 +28,13 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHLx*
 SYNTH_NETLIST := $(RESULTS)/1_synth.v
 SYNTH_SDC := $(SDC_FUNC)
 SYNTH_RULES := constraints/design_rules.sdc
+# the pins of the released abstract, which the floorplan keeps (Geranium-PUCCH physical and clocking plan, Pins)
+FROZEN_PINS := flow/release_1_1.pins.lef
 SYNTH_STAGES := $(RESULTS)/synth_stages
 SYNTH_REFERENCE := $(RESULTS)/1_synth.ref.v
 
 export TOP RESULTS REPORTS PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_LIBS DONT_USE_CELLS \
-  SYNTH_NETLIST SYNTH_SDC SYNTH_RULES SYNTH_STAGES SYNTH_REFERENCE SIGNOFF_SDC_DIR PYTHON
+  SYNTH_NETLIST SYNTH_SDC SYNTH_RULES FROZEN_PINS SYNTH_STAGES SYNTH_REFERENCE SIGNOFF_SDC_DIR PYTHON
 
 FLOW_COMMON := flow/common.tcl $(CONSTRAINTS)
 STAMP = $(PYTHON) flow/stamp.py
@@ -71,7 +73,7 @@ $(RESULTS)/$(1).odb: $(RESULTS)/$(1).inputs
 	$$(TIMEOUT) $$(PNR_RUN) -log $$(REPORTS)/$(1).log $(firstword $(3)) > /dev/null || (tail -30 $$(REPORTS)/$(1).log; exit 1)
 endef
 
-$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl flow/floorplan.py $(wildcard flow/outline.json)))
+$(eval $(call stage,2_1_floorplan,$(SYNTH_NETLIST),flow/floorplan.tcl flow/floorplan.py flow/frozen_pins.py $(FROZEN_PINS) $(wildcard flow/outline.json)))
 $(eval $(call stage,2_2_scan_swap,$(RESULTS)/2_1_floorplan.odb,flow/scan_swap.tcl))
 $(eval $(call stage,2_3_taps,$(RESULTS)/2_2_scan_swap.odb,flow/taps.tcl))
 $(eval $(call stage,2_4_power,$(RESULTS)/2_3_taps.odb,flow/power.tcl))

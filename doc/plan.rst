@@ -179,8 +179,15 @@ north   ``hclk``, ``hresetn``, AHB-Lite                             95    M5
 south   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``       34    M5
 ======  ==========================================================  ====  =====
 
-The pin placer puts each group on its edge, at least two tracks apart and
-5 um from the corners, and chooses the positions by wire length. In run r8
+Releases 1.0 and 1.1 let the pin placer put each group on its edge, at
+least two tracks apart and 5 um from the corners, and choose the positions
+by wire length. From release 1.2 the pins are frozen: the floorplan places
+every signal pin at its place, layer and size in release 1.1's abstract
+(``flow/release_1_1.pins.lef``, written by ``flow/lef_pins.py`` from the
+abstract of run r12), through ``flow/frozen_pins.py``, which stops the flow
+if a port has no pin there or the abstract's size is not the die's. A new
+synthesis had moved 385 of the 427 pins by up to 10 um along their edges
+(run r13), which the integrator's abstract must not see. In run r8
 the west group lies between y = 62 and 190 um of the die, the east group
 between y = 6 and 102 um, and 87 of the 95 north pins between x = 126 and
 174 um, north of ``u_regs``, ``u_desc_fifo`` and ``u_cmap_link``. The port

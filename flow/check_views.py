@@ -196,10 +196,11 @@ def read_lef(path):
 
 def plan_layers(path):
     text = pathlib.Path(path).read_text()
-    match = re.search(r"place_pins\s+-hor_layers\s+(\S+)\s+-ver_layers\s+(\S+)", text)
-    if not match:
-        raise ValueError(f"no place_pins layers in {path}")
-    horizontal, vertical = match.groups()
+    horizontal = re.search(r"^set pin_hor_layer\s+(\S+)", text, re.M)
+    vertical = re.search(r"^set pin_ver_layer\s+(\S+)", text, re.M)
+    if not horizontal or not vertical:
+        raise ValueError(f"no pin layers (pin_hor_layer, pin_ver_layer) in {path}")
+    horizontal, vertical = horizontal.group(1), vertical.group(1)
     return {"left": horizontal, "right": horizontal, "top": vertical, "bottom": vertical}
 
 

@@ -62,7 +62,41 @@ foreach inst [macros] {
   $inst setPlacementStatus FIRM
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+# pins where the released abstract has them
+# The outline and the pins are frozen at release 1.1's abstract (make handoff in run r12). The pin
+# placer chooses places from the netlist, so a new synthesis moved 385 of 427 pins by up to 10 um
+# while keeping their sides (run r13), and the integrator's abstract would change with it. The
+# side constraints above stay as the plan's statement; every pin is placed from the abstract.
+set die_box [$block getDieArea]
+exec $::env(PYTHON) flow/frozen_pins.py $::env(FROZEN_PINS) --facts $results/2_1_floorplan.facts.json \
+  --die [ord::dbu_to_microns [$die_box dx]] [ord::dbu_to_microns [$die_box dy]] --tcl $results/2_1_floorplan.pins.tcl
+source $results/2_1_floorplan.pins.tcl
+# pin layers by edge, as in the abstract: west and east on M4, north and south on M5
+set pin_hor_layer M4
+set pin_ver_layer M5
+set die_width [$die_box dx]
+set die_height [$die_box dy]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] in {POWER GROUND}} continue
+  if {[$port getFirstPinPlacementStatus] eq "NONE"} {
+    error "frozen pins: port [$port getName] was not placed"
+  }
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box xMin] <= 0 || [$box xMax] >= $die_width} {
+        set wanted $pin_hor_layer
+      } elseif {[$box yMin] <= 0 || [$box yMax] >= $die_height} {
+        set wanted $pin_ver_layer
+      } else {
+        error "frozen pins: port [$port getName] is not on the die's edge"
+      }
+      if {$layer ne $wanted} {
+        error "frozen pins: port [$port getName] on $layer, its edge takes $wanted"
+      }
+    }
+  }
+}
 
 report_design_area > $reports/2_1_floorplan.area.rpt
 save_stage 2_1_floorplan

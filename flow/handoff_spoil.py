@@ -31,14 +31,27 @@ def spoil_sdc(text):
 
 
 def spoil_liberty(text):
+    # Both edges' tables of the arc move, because the check compares the later of the two, and a
+    # shift of the earlier edge alone can stay under it (release 1.2: rise 351.5 ps + 20 against
+    # fall 370.5 ps at re_valid).
     pin = text.find('pin("re_valid")')
     setup = text.find("timing_type : setup_rising;", pin)
-    values = text.find("values(", setup)
-    end = text.find(");", values)
-    if min(pin, setup, values, end) < 0:
+    group_end = text.find("timing()", setup)
+    if min(pin, setup) < 0:
         sys.exit("spoil: no setup of re_valid in the model")
-    table = re.sub(r"-?\d+(\.\d+)?", lambda match: f"{float(match.group(0)) + 20:g}", text[values + 7:end])
-    return text[:values + 7] + table + text[end:]
+    if group_end < 0:
+        group_end = len(text)
+    spoiled, start, tables = text[:setup], setup, 0
+    for kind in ("rise_constraint", "fall_constraint"):
+        where = text.find(kind, start, group_end)
+        values = text.find("values(", where, group_end)
+        end = text.find(");", values, group_end)
+        if min(where, values, end) < 0:
+            sys.exit(f"spoil: no {kind} in the setup of re_valid")
+        table = re.sub(r"-?\d+(\.\d+)?", lambda match: f"{float(match.group(0)) + 20:g}", text[values + 7:end])
+        spoiled += text[start:values + 7] + table
+        start, tables = end, tables + 1
+    return spoiled + text[start:]
 
 
 def spoil_gds(source, target):

@@ -192,8 +192,8 @@ own-utilization: $(RESULTS)/6_final.odb scripts/utilization.py
 	$(PYTHON) scripts/utilization.py --floorplan $(REPORTS)/2_1_floorplan.json --facts $(RESULTS)/6_final.facts.tsv
 
 # slow corner, extracted parasitics
-$(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.free.rpt &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/final_timing.tcl $(FLOW_COMMON)
-	rm -f $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.free.rpt
+$(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.free.rpt $(REPORTS)/6_final.sram_clock.rpt &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/final_timing.tcl $(FLOW_COMMON)
+	rm -f $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.free.rpt $(REPORTS)/6_final.sram_clock.rpt
 	$(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/6_final.timing.log scripts/final_timing.tcl > /dev/null \
 	  || (tail -20 $(REPORTS)/6_final.timing.log; exit 1)
 

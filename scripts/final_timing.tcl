@@ -53,3 +53,30 @@ set rules [open $reports/6_final.free.rpt w]
 puts $rules "electrical checks, slow corner, scan_en and test_mode free"
 close $rules
 report_check_types -max_slew -max_capacitance -violators >> $reports/6_final.free.rpt
+
+# clock arrival at each SRAM's clock pin, against the mean of the clk registers
+# The clock-tree step feeds each SRAM from higher in the tree than its neighbours' leaf
+# (4_cts.sram_clock.rpt), so its latency is the integrator's to know. Late arrival at this
+# session's corner (slow), as 6_final.clock.rpt gives the registers'.
+set clk_delays {}
+foreach register [all_registers -clock [get_clocks clk] -cells] {
+  if {![string match SDFH* [get_property $register ref_name]]} continue
+  set pin [get_pins -quiet [get_full_name $register]/CLK]
+  if {[llength $pin] == 1} {
+    lappend clk_delays [get_property $pin arrival_max_rise]
+  }
+}
+set clk_mean [expr {[tcl::mathop::+ {*}$clk_delays] / [llength $clk_delays]}]
+set out [open $reports/6_final.sram_clock.rpt w]
+puts $out [format "clk register mean %.2f ps over %d registers" $clk_mean [llength $clk_delays]]
+puts $out "macro clock_pin arrival_ps against_mean_ps"
+foreach inst [macros] {
+  set name [$inst getName]
+  set pin [get_pins -quiet "$name/clk"]
+  if {[llength $pin] != 1} {
+    error "sram clock: no clk pin on $name"
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  puts $out [format "%s %s %.2f %+.2f" $name [get_full_name $pin] $arrival [expr {$arrival - $clk_mean}]]
+}
+close $out

@@ -149,4 +149,18 @@ clear_grid_v1_near_cells [ord::microns_to_dbu 0.030]
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/5_2_route_detail.drc.rpt -verbose 1
 check_antennas -report_file $reports/5_2_route_detail.antenna.rpt
 
+# no violation may leave the router
+# Run r14's route ended with 41 violations (30 shorts), and the flow went on to sign-off, whose LVS
+# found the shorts. The router's report holds one 'violation type' line per violation left; a
+# missing report stops the flow as well.
+if {![file exists $reports/5_2_route_detail.drc.rpt]} {
+  error "route: the router wrote no violation report"
+}
+set report [open $reports/5_2_route_detail.drc.rpt]
+set left [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$left > 0} {
+  error "route: $left violations left after detailed routing (reports/5_2_route_detail.drc.rpt)"
+}
+
 save_stage 5_2_route_detail

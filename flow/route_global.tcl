@@ -18,8 +18,14 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+
+# the nets again, all of them, after the repairs
+# The incremental route after the repairs reported no net rerouted and an overflow of 191 tracks,
+# and the detailed router then left 41 violations (30 shorts on M6) at the east pin edge of
+# u_pllr0 and u_pllr1, which sign-off's LVS found (first try of run r14). A full route of the
+# repaired netlist with congestion passes ends with no overflow, and detailed routing with none
+# left.
+global_route -congestion_report_file $reports/5_1_route_global.congestion_final.rpt
 estimate_parasitics -global_routing
 
 report_stage 5_1_route_global

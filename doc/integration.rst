@@ -56,9 +56,11 @@ Ports                                    Edge    Layer
 ``scan_en``, ``test_mode``, scan chains  south   M5
 =======================================  ======  =====
 
-Every signal pin touches its edge. The pin placer sets the order along each
-edge, so the LEF of the final layout is the reference for positions. In the
-views of release 1.0 (run r10, the layout of run r8 rebuilt unchanged) the
+Every signal pin touches its edge. In releases 1.0 and 1.1 the pin placer
+set the order along each edge. From release 1.2 the floorplan places every
+pin where release 1.1's abstract has it, so the positions, layers and sizes
+below hold for all three releases, and ``make handoff`` checks that the
+abstract's pins and size equal release 1.1's. In the views of release 1.0 (run r10, the layout of run r8 rebuilt unchanged) the
 pins stood as follows, measured from the south-west corner:
 
 ======  =======================================================================
@@ -367,6 +369,39 @@ Clock  Reference pin at SS (release 1.1)               Reference pin at FF (rele
 clk    ``u_polar.write_word[548]$_DFFE_PP_/CLK``        ``u_report.rm_whitened_payload[5]$_DFFE_PP_/CLK``
 hclk   ``u_desc_fifo.storage[1][109]$_DFFE_PP_/CLK``    ``u_desc_fifo.storage[1][200]$_DFFE_PP_/CLK``
 =====  ==============================================  =====================================================
+
+Release 1.2 is a new layout of release 1.1's sources at the same die,
+pins and clocks (Geranium-PUCCH specification, Release 1.2 targets). Its
+figures below come from ``make handoff`` on the layout of run r14. Its LEF
+equals release 1.1's pin for pin (427 pins and the size). The SDC files
+name other reference registers, again the same in both modes:
+
+=====  ==================================================  ==============================================
+Clock  Reference pin at SS (release 1.2)                   Reference pin at FF (release 1.2)
+=====  ==================================================  ==============================================
+clk    ``u_polar.u_psum.group_bits[6][2][1]$_DFF_P_/CLK``  ``u_polar.node16[7][43]$_DFFE_PP_/CLK``
+hclk   ``u_cmap_link.stage[154]$_DFFE_PP_/CLK``            ``u_desc_fifo.storage[1][39]$_DFFE_PP_/CLK``
+=====  ==================================================  ==============================================
+
+Each SRAM's clock buffer is fed from higher in the tree than the leaf of
+the registers beside it (Geranium-PUCCH physical and clocking plan,
+clocking), so the SRAMs are clocked earlier than their neighbours. At SS
+the ``clk`` registers' mean arrival is 366.4 ps and the SRAM clock pins see
+319.8 ps (``u_polar.u_cmap``) to 344.1 ps (``u_dmrs.u_wmat_lo``), with
+``u_polar.u_pllr1`` alone at 385.2 ps, where its inputs needed no earlier
+clock (``6_final.sram_clock.rpt``). No port arc passes through an SRAM, so
+this shows in the models only through the insertion delay, whose range
+covers the register and macro clock pins. Its minimum is now an SRAM clock
+pin, not a register's: the earliest ``clk`` pins of the routed layout at SS
+are those of ``u_polar.u_cmap``, ``u_polar.u_dbits`` and
+``u_polar.u_pllr3`` (read on the database of run r14):
+
+=====  ====================  ====================
+Clock  SS (release 1.2)      FF (release 1.2)
+=====  ====================  ====================
+clk    288.4 to 365.8 ps     175.1 to 227.3 ps
+hclk   151.5 to 161.0 ps     93.4 to 100.3 ps
+=====  ====================  ====================
 
 Estimates
 ---------

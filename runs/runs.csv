@@ -19,3 +19,5 @@ r9,2026-12-23,c003f1e,whole sign-off (make signoff on a clean checkout),0.042,0.
 r10,2026-12-23,b028caf,release 1.0 (make signoff and signoff run --release on a clean checkout),0.042,0.000,0.010,0,0,171166,25944,r10_release_1_0.rst
 r11,2026-12-24,5d8a0f9,ECO 1 on the release 1.0 layout (make eco and signoff-record of the ECO configuration),0.042,0.000,0.010,0,0,171524,25976,r11_eco1.rst
 r12,2026-12-24,538a099,release 1.1 (make signoff of both configurations and signoff run --release of the ECO on a clean checkout),0.042,0.000,0.010,0,0,171524,25976,r12_release_1_1.rst
+r13,2026-12-24,fe7160c,release 1.2 trial of the whole flow and make signoff on the working checkout (electrical and record failed),0.040,0.000,0.007,-,0,154548,25049,r14_release_1_2.rst
+r14,2026-12-24,ac39a32,release 1.2 (make signoff-record and make handoff on a clean checkout; --release not made),0.035,0.000,0.008,0,0,154393,24990,r14_release_1_2.rst

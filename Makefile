@@ -167,7 +167,7 @@ signoff-record: gds
 # checks that the sign-off command does not make
 # Every part runs, so that one failure does not hide the others, and the target fails if any did.
 OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-agreement-selftest \
-  own-growth own-bench own-latency own-power own-docs own-free own-scan-order
+  own-growth own-bench own-latency own-power own-docs own-free own-scan-order own-scan-en own-scan-en-selftest
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -196,6 +196,31 @@ $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.fr
 	rm -f $(REPORTS)/6_final.clock.rpt $(REPORTS)/6_final.metric.rpt $(REPORTS)/6_final.free.rpt $(REPORTS)/6_final.sram_clock.rpt
 	$(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/6_final.timing.log scripts/final_timing.tcl > /dev/null \
 	  || (tail -20 $(REPORTS)/6_final.timing.log; exit 1)
+
+# scan_en timed as data, with the shift mode's constraints and scan_en free, one corner a session
+# (scripts/scan_enable_timing.tcl says which budget the tester gets)
+SCAN_EN_CORNERS := slow typical fast
+$(REPORTS)/6_final.scan_en.%.rpt: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/scan_enable_timing.tcl constraints/shift.sdc $(FLOW_COMMON)
+	rm -f $@ $@.paths
+	TIMING_CORNER=$* SCAN_EN_OUT=$@ $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/6_final.scan_en.$*.log scripts/scan_enable_timing.tcl \
+	  > /dev/null || (tail -20 $(REPORTS)/6_final.scan_en.$*.log; exit 1)
+
+own-scan-en: scripts/scan_enable_check.py
+	$(MAKE) --no-print-directory -j 3 THREADS=2 $(foreach corner,$(SCAN_EN_CORNERS),$(REPORTS)/6_final.scan_en.$(corner).rpt)
+	$(PYTHON) scripts/scan_enable_check.py --report $(REPORTS)/6_final.scan_en.%s.rpt --corners $(SCAN_EN_CORNERS)
+
+# the same check on a bad input: scan_en that may change 500 ps before the clock edge must fail hold
+SCAN_EN_SELFTEST := $(REPORTS)/scan_en_selftest
+own-scan-en-selftest: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/scan_enable_timing.tcl scripts/scan_enable_check.py
+	rm -rf $(SCAN_EN_SELFTEST)
+	mkdir -p $(SCAN_EN_SELFTEST)
+	TIMING_CORNER=fast SCAN_EN_MIN_DELAY=-500 SCAN_EN_OUT=$(SCAN_EN_SELFTEST)/fast.rpt $(TIMEOUT) $(PNR_RUN) \
+	  -log $(SCAN_EN_SELFTEST)/fast.log scripts/scan_enable_timing.tcl > /dev/null || (tail -20 $(SCAN_EN_SELFTEST)/fast.log; exit 1)
+	@if $(PYTHON) scripts/scan_enable_check.py --report $(SCAN_EN_SELFTEST)/%s.rpt --corners fast > $(SCAN_EN_SELFTEST)/check.out; then \
+	  echo "FAIL  scan_en selftest: the check passed scan_en changing 500 ps before the edge"; exit 1; \
+	  elif ! grep -q '^FAIL  scan_en fast clk hold' $(SCAN_EN_SELFTEST)/check.out; then \
+	  echo "FAIL  scan_en selftest: no clk hold item failed"; tail -3 $(SCAN_EN_SELFTEST)/check.out; exit 1; \
+	  else echo "PASS  scan_en selftest: scan_en changing 500 ps before the edge fails"; grep '^FAIL' $(SCAN_EN_SELFTEST)/check.out; fi
 
 CLOCK_SKEW_BOUNDS := clk=60 hclk=100
 own-clocks: $(REPORTS)/6_final.clock.rpt scripts/clock_tree.py

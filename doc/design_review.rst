@@ -428,13 +428,18 @@ placement estimate. The fixes were made before the layout of run r13.
        slew limit like any other net. After the reorder each moved port
        gate's B pin is reconnected to the nearest leaf net. The new own
        check ``own-free`` reads the final electrical report with
-       ``scan_en`` and ``test_mode`` free and fails on any violation. Not
-       done: ``scan_en`` still has no timed check in any mode (listed in
-       the README's open items).
+       ``scan_en`` and ``test_mode`` free and fails on any violation. The own
+       check ``own-scan-en`` times ``scan_en`` as data in shift mode with
+       ``scan_en`` free, at SS, TT and FF. On the working checkout's
+       database of the release 1.2 layout (whose DEF has the same bytes as
+       run r14's) its worst hold slack was +94.9 ps (clk, FF) and its worst setup slack +4,919 ps
+       (clk, SS), with all 28,663 shift enables timed.
      - ``own-free``. On run r13 it failed with nine violations, none on
        the scan enable tree: pointer memory write-data nets, which
        sign-off's electrical check also failed. The route stage now
-       repairs slew on the global routes' parasitics.
+       repairs slew on the global routes' parasitics. ``own-scan-en``;
+       ``own-scan-en-selftest`` shows it failing when ``scan_en`` may
+       change 500 ps before the edge (-405.1 ps hold at FF).
    * - **The scan shift simulation does not prove the new order.**
        ``scripts/scan_shift.py`` reads only the chain lengths from
        ``4_cts.chains``. It then checks that each chain of the netlist

@@ -367,7 +367,13 @@ nets and buffers are marked so that the repairs leave them alone. The root
 and column nets cross the core and need repeaters on their wires, which the
 repair adds. Both sign-off modes hold ``scan_en`` constant, and the timer
 then gives its nets no slew, so the flow's final report checks slew and
-capacitance with ``scan_en`` and ``test_mode`` free. In release 1.1 the
+capacitance with ``scan_en`` and ``test_mode`` free. The own check
+``own-scan-en`` times ``scan_en`` as data, one corner a session: the shift
+mode's constraints with ``scan_en`` free, an input delay of at most 2.0 ns
+and at least 0 after each clock's mean arrival (the budget of the other
+scan inputs), and each clock judged at its own scan flops and scan
+outputs. It fails on a negative setup or hold slack, or on a scan flop
+whose shift enable no timed path reaches. In release 1.1 the
 repair built a tree of 1,838 buffers on ``scan_en``, 27 levels deep.
 ``test_mode`` gets a buffer tree from the repair. In test mode every clock
 gate is open and the reset synchronizers are bypassed.

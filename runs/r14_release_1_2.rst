@@ -15,7 +15,7 @@ it. The layout flow ran on 8 threads and sign-off on 6 jobs.
 Command                                                         Time          Result
 ==============================================================  ============  ===========================
 ``make signoff-record`` (the whole sign-off, writing            2 h 26 min    SIGNOFF PASS, own checks
-``runs/signoff.csv``, then the own checks)                                   PASS
+``runs/signoff.csv``, then the own checks)                                    PASS
 ``make handoff``                                                5 min 28 s    handoff checks PASS
 ``signoff run signoff/geranium_pucch.toml --release``           stopped       not made: see below
 ``make handoff-selftest``                                       1 min 15 s    every check fails on its

@@ -578,11 +578,20 @@ placement estimate. The fixes were made before the layout of run r13.
      - ``4_cts.skew.rpt``; sign-off's clocks check
    * - **The reorder leaves six functional nets without a load.** The
        trial run's ``4_cts.log`` reports "functional net net23352 kept
-       without a load" and five more. The cause and the nets' drivers
-       were not traced.
+       without a load" and five more.
      - low
-     - Not traced (listed). Run r13's reorder removed one repeater and
-       one net without a load and kept no functional net without a load.
+     - Traced after release 1.2's layout, on the trial's databases. In
+       its ``3_4_place_detail.odb`` each of the six nets is driven by a
+       CKINVDCx20 or CKINVDCx14 that the placement repair added
+       (``rebuffer23352`` and the like) and loads one inverter or buffer
+       of the same repeater chain, which ends at a scan input. The
+       reorder removes repeaters only where the driver's master begins
+       with BUF, INV or HB, so it removed the chain's later cells, stopped
+       at the CKINVDC cell and reported its net as functional. The nets
+       are scan links, not functional nets, and the trial's
+       ``4_cts.odb`` no longer holds them. Not fixed: widening the test
+       to CKINV cells changes the clock tree stage, and release 1.2's
+       reorder removed one repeater and kept no such net (listed).
      - ``4_cts.log``; sign-off's structure check
 
 Cases that held on the trial layout: every chain rule of the reorder

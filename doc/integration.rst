@@ -372,7 +372,9 @@ hclk   ``u_desc_fifo.storage[1][109]$_DFFE_PP_/CLK``    ``u_desc_fifo.storage[1]
 
 Release 1.2 is a new layout of release 1.1's sources at the same die,
 pins and clocks (Geranium-PUCCH specification, Release 1.2 targets). Its
-figures below come from ``make handoff`` on the layout of run r14. Its LEF
+figures below come from ``make handoff`` on the layout of run r14; run
+r15's ``make handoff`` on the release commit eb2ad15 gave the same result
+lines. Its LEF
 equals release 1.1's pin for pin (427 pins and the size). The SDC files
 name other reference registers, again the same in both modes:
 

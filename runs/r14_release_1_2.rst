@@ -125,7 +125,8 @@ that class then. The release's time runs from the start of synthesis to
 times; run r12's 6 min 8 s was release 1.0's rebuild on the same machine.
 The flow's slacks of this layout are within 0.7 ps of sign-off's
 (own check ``own-agreement``). The static IR drop rose from 1.08% to 1.45% of
-the supply (an estimate, well under the 3% limit); its cause was not read.
+the supply (an estimate, well under the 3% limit); its cause was read
+in run r15 (Run r15: release 1.2, the release run; static IR drop).
 
 Power by group
 --------------

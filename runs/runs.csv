@@ -21,3 +21,4 @@ r11,2026-12-24,5d8a0f9,ECO 1 on the release 1.0 layout (make eco and signoff-rec
 r12,2026-12-24,538a099,release 1.1 (make signoff of both configurations and signoff run --release of the ECO on a clean checkout),0.042,0.000,0.010,0,0,171524,25976,r12_release_1_1.rst
 r13,2026-12-24,fe7160c,release 1.2 trial of the whole flow and make signoff on the working checkout (electrical and record failed),0.040,0.000,0.007,-,0,154548,25049,r14_release_1_2.rst
 r14,2026-12-24,ac39a32,release 1.2 (make signoff-record and make handoff on a clean checkout; --release not made),0.035,0.000,0.008,0,0,154393,24990,r14_release_1_2.rst
+r15,2026-12-25,eb2ad15,release 1.2 (make signoff comparing with the record; make handoff and signoff run --release on a clean checkout),0.035,0.000,0.008,0,0,154393,24990,r15_release_1_2.rst

@@ -79,7 +79,7 @@ $(eval $(call stage,2_3_taps,$(RESULTS)/2_2_scan_swap.odb,flow/taps.tcl))
 $(eval $(call stage,2_4_power,$(RESULTS)/2_3_taps.odb,flow/power.tcl))
 $(eval $(call stage,3_1_place_global,$(RESULTS)/2_4_power.odb,flow/place_global.tcl))
 $(eval $(call stage,3_2_scan_stitch,$(RESULTS)/3_1_place_global.odb,flow/scan_stitch.tcl flow/scan_chains.py))
-$(eval $(call stage,3_3_place_incremental,$(RESULTS)/3_2_scan_stitch.odb,flow/place_incremental.tcl))
+$(eval $(call stage,3_3_place_incremental,$(RESULTS)/3_2_scan_stitch.odb,flow/place_incremental.tcl flow/spares.tcl))
 $(eval $(call stage,3_4_place_detail,$(RESULTS)/3_3_place_incremental.odb,flow/place_detail.tcl flow/scan_enable.tcl))
 $(eval $(call stage,4_cts,$(RESULTS)/3_4_place_detail.odb,flow/cts.tcl flow/scan_reorder.tcl flow/scan_order.py flow/scan_chains.py $(RESULTS)/3_2_scan_stitch.chains))
 $(eval $(call stage,5_1_route_global,$(RESULTS)/4_cts.odb,flow/route_global.tcl))
@@ -146,6 +146,7 @@ ci:
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_4_place_detail.def --out build/signoff/ci-early
 	$(MAKE) check-targets
+	$(MAKE) check-targets-selftest
 	$(PYTHON) flow/power_sources.py $(RESULTS)/2_4_power.straps $(SIGNOFF_CONFIG) --check
 
 # The whole run compares its main figures with runs/signoff.csv, which is committed with the layout
@@ -319,10 +320,17 @@ $(RESULTS)/$(CHECK_STAGE).facts.tsv: $(RESULTS)/$(CHECK_STAGE).odb flow/dump_lay
 	CHECK_STAGE=$(CHECK_STAGE) $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/$(CHECK_STAGE).facts.log flow/dump_layout.tcl > /dev/null \
 	  || (tail -20 $(REPORTS)/$(CHECK_STAGE).facts.log; exit 1)
 
-check-targets: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py
-	$(PYTHON) flow/check_targets.py $< --summary $(REPORTS)/2_1_floorplan.json \
+check-targets: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py flow/spares.tcl
+	$(PYTHON) flow/check_targets.py $< --summary $(REPORTS)/2_1_floorplan.json --spares flow/spares.tcl \
 	  $(if $(filter 6_final,$(CHECK_STAGE)),--def $(RESULTS)/6_final.def) > $(REPORTS)/$(CHECK_STAGE).targets.rpt; \
 	  status=$$?; cat $(REPORTS)/$(CHECK_STAGE).targets.rpt; exit $$status
+
+# the same check on spoiled copies of the stage's facts, each of which must fail its own item
+# It needs facts that pass every target, and takes about 40 s with four checks at a time.
+.PHONY: check-targets-selftest
+check-targets-selftest: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py flow/spares.tcl tests/targets/selftest.py
+	$(PYTHON) tests/targets/selftest.py $< --summary $(REPORTS)/2_1_floorplan.json --spares flow/spares.tcl \
+	  --work $(REPORTS)/$(CHECK_STAGE).targets_selftest
 
 clean:
 	rm -rf $(BUILD)

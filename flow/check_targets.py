@@ -5,8 +5,10 @@ summary, the flow settings and, where given, the stage's DEF. Prints one line
 per target and exits 1 if any fails or could not be judged.
 """
 import argparse
+import bisect
 import collections
 import json
+import math
 import pathlib
 import re
 import sys
@@ -24,6 +26,17 @@ REPEATER = re.compile(r"(CK)?(BUF|INV|HB)")
 SCAN_GATE = re.compile(r"scan_(in|out)_gate\d+")
 ORIENTATIONS = {"wmat_lo": "MY", "wmat_hi": "MY", "pllr0": "MY", "pllr1": "MY", "dbits": "MY",
                 "pllr2": "R0", "pllr3": "R0", "cmap": "R0", "chllr": "R0"}
+PLAIN_FLOP = re.compile(r"(DFF|DHL|DLL|ASYNC)")
+FLOP = re.compile(r"(DFF|SDF|DHL|DLL|ASYNC)")
+SPARE_CELL = re.compile(r"(spare_m\d{3})_(?:([a-z0-9]+)_(\d+)|tielo)")
+SPARE_ITEMS = ("spare count", "spare mix", "spare area", "spare reach", "spare tie-off", "spare placement",
+               "spare chains", "spare dont_touch")
+SPARE_SHARE = (0.005, 0.015)
+SPARE_REACH = 25.0
+REACH_ERROR = 0.5
+PLACED = ("FIRM", "FIXED", "LOCKED")
+# the base of own-utilization (scripts/utilization.py)
+PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 
 class Report:
@@ -133,18 +146,23 @@ def check_chains(report, facts):
         for pin, net in connections.items():
             loads[net].append((name, pin))
     flops = {name for name, (master, _) in cells.items() if master.startswith("SDFH")}
-    plain = [name for name, (master, _) in cells.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", master)]
-    report.item("scan flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} others"
-                if not plain else f"{len(plain)} flops without scan, such as {plain[:3]}")
+    spare = {name for name, (master, _) in cells.items() if PLAIN_FLOP.match(master) and SPARE_CELL.fullmatch(name)}
+    plain = [name for name, (master, _) in cells.items() if PLAIN_FLOP.match(master) and name not in spare]
+    report.item("scan flops", not plain and bool(flops), f"{len(flops)} scan flops, {len(plain)} others, {len(spare)} "
+                "spare flops aside" if not plain else f"{len(plain)} flops without scan, such as {plain[:3]}")
+
+    traced_cells, traced_nets = set(), set()
 
     def follow(net):
         """The scan inputs and the scan-out gates on a net, past buffers and inverters."""
         found = []
+        traced_nets.add(net)
         for name, pin in loads.get(net, []):
             master, connections = cells[name]
             if pin == "SI":
                 found.append(("flop", name))
             elif REPEATER.match(master) and pin == "A":
+                traced_cells.add(name)
                 found += follow(connections.get("Y"))
             elif SCAN_GATE.fullmatch(name) and pin == "A":
                 found.append(("gate", name))
@@ -178,9 +196,11 @@ def check_chains(report, facts):
         start = [name for name, pin in loads.get(net, []) if pin == "A"]
         chain, step = [], follow(net)
         if step and step[0][0] == "gate":
+            traced_cells.add(step[0][1])
             step = follow(cells[step[0][1]][1].get("Y"))
         while step and step[0][0] == "flop":
             flop = step[0][1]
+            traced_cells.add(flop)
             if flop in chain:
                 problems.append(f"chain {index} loops at {flop}")
                 break
@@ -213,6 +233,10 @@ def check_chains(report, facts):
     report.item("chain ends", not bad_ends, "no chain ends on a synchronizer's first stage"
                 if not bad_ends else f"chains {bad_ends} end on a first stage")
 
+    scan_nets = traced_nets | {net for net, pins in loads.items() if any(pin == "SI" for _, pin in pins)} | \
+        {net for name, net in ports.items() if name.startswith(("scan_in", "scan_out"))}
+    return cells, loads, traced_cells, scan_nets - {None}, root
+
 
 def follow_out(cells, loads, net):
     """Nets that a net reaches through buffers and inverters, itself included."""
@@ -225,6 +249,225 @@ def follow_out(cells, loads, net):
             if REPEATER.match(master) and pin == "A":
                 waiting.append(connections.get("Y"))
     return found
+
+
+def spare_mix(script):
+    """Kinds of a spare module, as (master, count) by kind, and the tie cell's master."""
+    text = pathlib.Path(script).read_text()
+    kinds = re.search(r"^set spare_kinds \{([^}]*)\}", text, re.M)
+    tie = re.search(r"^set spare_tie (\S+)\s*$", text, re.M)
+    if not kinds or not tie:
+        raise ValueError(f"{script} sets no spare_kinds or spare_tie")
+    words = kinds.group(1).split()
+    if not words or len(words) % 3:
+        raise ValueError(f"spare_kinds in {script} is not a list of kind, master and count")
+    mix = {}
+    for kind, master, count in zip(words[0::3], words[1::3], words[2::3]):
+        if not re.fullmatch(r"[a-z0-9]+", kind) or kind in mix or not count.isdigit() or int(count) < 1:
+            raise ValueError(f"spare_kinds in {script} has a bad entry: {kind} {master} {count}")
+        mix[kind] = (master, int(count))
+    return mix, tie.group(1)
+
+
+def examples(problems):
+    """Problems grouped by kind, with the first of each."""
+    groups = collections.defaultdict(list)
+    for group, text in problems:
+        groups[group].append(text)
+    return "; ".join(f"{len(texts)} {group}, such as {texts[0]}" for group, texts in groups.items())
+
+
+def row_points(row):
+    """Points along a row's middle, close enough that every point of the row is within REACH_ERROR of one."""
+    x0, y0, x1, y1 = row
+    half_height = (y1 - y0) / 2
+    step = 2 * math.sqrt(REACH_ERROR ** 2 - half_height ** 2)
+    count = max(1, math.ceil((x1 - x0) / step))
+    return [x0 + (x1 - x0) * k / count for k in range(count + 1)], y0 + half_height, (x1 - x0) / count
+
+
+def uncovered(xs, y, centers, heights):
+    """Points of a row (xs at y) farther than SPARE_REACH from every center, the centers sorted by height."""
+    spans = []
+    for cx, cy in centers[bisect.bisect_left(heights, y - SPARE_REACH):bisect.bisect_right(heights, y + SPARE_REACH)]:
+        half = math.sqrt(max(0.0, SPARE_REACH ** 2 - (cy - y) ** 2))
+        spans.append((cx - half, cx + half))
+    spans.sort()
+    missed, index, reach = [], 0, -math.inf
+    for x in xs:
+        while index < len(spans) and spans[index][0] <= x:
+            reach = max(reach, spans[index][1])
+            index += 1
+        if x > reach:
+            missed.append((x, y))
+    return missed
+
+
+def check_spares(report, facts, core, spares_script, netlist):
+    try:
+        mix, tie_master = spare_mix(spares_script)
+    except (OSError, ValueError) as error:
+        for name in SPARE_ITEMS:
+            report.item(name, False, f"not judged, the spare mix is unread: {error}")
+        return
+    netlist_cells, on_net, traced_cells, scan_nets, clock_root = netlist
+    masters = {name: dict(pin.split("=", 1) for pin in pins.split()) for name, kind, pins in facts["master"]}
+    dont_touch = {(kind, name) for kind, name in facts["dont_touch"]}
+    cells, modules, base = {}, collections.defaultdict(dict), 0.0
+    for name, master, kind, status, place, *pins in facts["cell"]:
+        spare = SPARE_CELL.fullmatch(name)
+        if spare:
+            modules[spare.group(1)][name] = spare.group(2) or "tielo"
+            cells[name] = (master, status, box(place), netlist_cells[name][1])
+        elif not master.startswith(PHYSICAL):
+            b = box(place)
+            base += (b[2] - b[0]) * (b[3] - b[1])
+    if not modules:
+        for name in SPARE_ITEMS:
+            report.item(name, False, "no spare cell in the layout")
+        return
+    port_nets = {net for name, kind, net, layer, place in facts["port"]}
+    unread = sorted({cells[name][0] for cells_of in modules.values() for name in cells_of} - masters.keys())
+    if unread:
+        raise ValueError(f"no pins of the spare masters {unread[:3]} in the facts")
+    spares = {name: kind for cells_of in modules.values() for name, kind in cells_of.items()}
+
+    # count
+    expected = {f"{kind}_{k}" for kind, (master, count) in mix.items() for k in range(count)} | {"tielo"}
+    incomplete = [(module, sorted(expected - {name[len(module) + 1:] for name in cells_of}))
+                  for module, cells_of in sorted(modules.items())]
+    incomplete = [(module, missing) for module, missing in incomplete if missing]
+    numbers = sorted(int(module[7:]) for module in modules)
+    gaps = sorted(set(range(numbers[-1] + 1)) - set(numbers)) if numbers else []
+    problems = [f"{len(incomplete)} incomplete, such as {incomplete[0][0]} without {', '.join(incomplete[0][1][:3])}"
+                ] if incomplete else []
+    problems += [f"{len(gaps)} missing from the numbering, such as spare_m{gaps[0]:03d}"] if gaps else []
+    report.item("spare count", not problems, f"{len(modules)} modules of {len(expected)} cells, numbered from "
+                "spare_m000 without a gap" if not problems else "; ".join(problems))
+
+    # mix
+    problems = []
+    for name, kind in sorted(spares.items()):
+        master = cells[name][0]
+        number = SPARE_CELL.fullmatch(name).group(3)
+        if number is None:
+            want = tie_master
+        elif kind in mix and int(number) < mix[kind][1]:
+            want = mix[kind][0]
+        else:
+            problems.append(("cells beyond the mix", name))
+            continue
+        if master != want:
+            problems.append(("cells of a foreign master", f"{name} ({master}, not {want})"))
+    counts = collections.Counter((module, kind) for module, cells_of in modules.items() for kind in cells_of.values())
+    problems += [("counts off the mix", f"{module} with {counts[module, kind]} {kind}, not {count}")
+                 for module in sorted(modules) for kind, (master, count) in mix.items()
+                 if counts[module, kind] != count]
+    summary = ", ".join(f"{kind} x{count}" for kind, (master, count) in mix.items())
+    report.item("spare mix", not problems, f"every module holds {summary} and a tie cell, "
+                f"with the masters of {spares_script}" if not problems else examples(problems))
+
+    # area
+    spare_area = sum((b[2] - b[0]) * (b[3] - b[1]) for master, status, b, connections in cells.values())
+    share = spare_area / base if base else 0.0
+    report.item("spare area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                f"spares {spare_area:.1f} um2, {100 * share:.2f}% of the {base:.0f} um2 of the other standard cells "
+                f"(tie cells in, taps, fill and decap out, as in own-utilization), target {100 * SPARE_SHARE[0]:.1f}% "
+                f"to {100 * SPARE_SHARE[1]:.1f}%")
+
+    # reach
+    rows = [row_points(box(place)) for name, site, orient, place in facts["row"]]
+    centers = collections.defaultdict(list)
+    for name, kind in spares.items():
+        b = cells[name][2]
+        centers[kind].append(((b[0] + b[2]) / 2, (b[1] + b[3]) / 2))
+    points = sum(len(xs) for xs, y, step in rows)
+    coarsest = max((step for xs, y, step in rows), default=0.0)
+    problems = []
+    for kind in mix:
+        ordered = sorted(centers[kind], key=lambda center: center[1])
+        heights = [cy for cx, cy in ordered]
+        missed = [point for xs, y, step in rows for point in uncovered(xs, y, ordered, heights)]
+        if not missed:
+            continue
+        distance, x, y = max((min((math.hypot(x - cx, y - cy) for cx, cy in centers[kind]), default=math.inf), x, y)
+                             for x, y in missed)
+        problems.append(f"{len(missed)} out of reach of {kind}, the farthest {distance:.1f} um away at "
+                        f"({x:.1f}, {y:.1f})")
+    report.item("spare reach", bool(rows) and not problems, "no rows in the facts" if not rows else
+                f"every point of {len(rows)} rows within {SPARE_REACH:.0f} um of a spare of each kind ({points} points "
+                f"at most {coarsest:.3f} um apart, every row point within {REACH_ERROR} um of one)" if not problems
+                else f"row points beyond {SPARE_REACH:.0f} um, " + "; ".join(problems))
+
+    # tie-off
+    problems, roots, tie_nets = [], collections.Counter(), {}
+    for module, cells_of in sorted(modules.items()):
+        tie = f"{module}_tielo"
+        outputs = [pin for pin, direction in masters[cells[tie][0]].items() if direction == "OUTPUT"] \
+            if tie in cells else []
+        tie_net = cells[tie][3].get(outputs[0]) if len(outputs) == 1 else None
+        if tie_net is None:
+            problems.append(("modules without a driven tie net", module))
+        else:
+            tie_nets[module] = tie_net
+        tied = {(tie, outputs[0])} if tie_net else set()
+        for name, kind in sorted(cells_of.items()):
+            if kind == "tielo":
+                continue
+            master, status, place, connections = cells[name]
+            for pin, direction in masters[master].items():
+                net = connections.get(pin)
+                if direction != "INPUT":
+                    if net is not None:
+                        problems.append(("outputs on a net", f"{name}/{pin} on {net}"))
+                elif FLOP.match(master) and pin == "CLK":
+                    root = clock_root(name)
+                    roots[root] += 1
+                    if root not in ("clk", "hclk"):
+                        problems.append(("flop clocks from no clock port", f"{name}/CLK on {net or 'no net'}"))
+                elif tie_net is None or net != tie_net:
+                    problems.append(("inputs off the own tie net", f"{name}/{pin} on {net or 'no net'}"))
+                else:
+                    tied.add((name, pin))
+        if tie_net is not None:
+            others = sorted(set(on_net[tie_net]) - tied)
+            if others or tie_net in port_nets:
+                problems.append(("tie nets with other pins", f"{tie_net} on {others[0] if others else 'a port'}"))
+    report.item("spare tie-off", not problems,
+                f"gate inputs and flop D on the own module's tie net, outputs open, flop clocks from clk "
+                f"({roots['clk']}) or hclk ({roots['hclk']})" if not problems else examples(problems))
+
+    # placement
+    problems = []
+    for name in sorted(spares):
+        master, status, b, connections = cells[name]
+        if status not in PLACED:
+            problems.append(("cells not fixed", f"{name} {status}"))
+        if b[0] < core[0] - 0.001 or b[1] < core[1] - 0.001 or b[2] > core[2] + 0.001 or b[3] > core[3] + 0.001:
+            problems.append(("cells outside the core", f"{name} at ({b[0]:.1f}, {b[1]:.1f})"))
+    report.item("spare placement", not problems, f"all {len(spares)} spare cells FIRM, FIXED or LOCKED in the core"
+                if not problems else examples(problems))
+
+    # chains
+    problems = []
+    for name in sorted(spares):
+        master, status, b, connections = cells[name]
+        driven = [connections[pin] for pin, direction in masters[master].items()
+                  if direction != "INPUT" and connections.get(pin) in scan_nets]
+        if name in traced_cells:
+            problems.append(("cells on a chain", name))
+        elif driven:
+            problems.append(("cells driving a scan net", f"{name} on {driven[0]}"))
+    report.item("spare chains", not problems, "no spare cell on a scan chain or driving one"
+                if not problems else examples(problems))
+
+    # dont_touch
+    problems = [("cells not dont_touch", name) for name in sorted(spares)
+                if not FLOP.match(cells[name][0]) and ("cell", name) not in dont_touch]
+    problems += [("tie nets not dont_touch", net) for module, net in sorted(tie_nets.items())
+                 if ("net", net) not in dont_touch]
+    report.item("spare dont_touch", bool(dont_touch) and not problems, "no dont_touch facts" if not dont_touch else
+                "every spare gate, tie cell and tie net is dont_touch" if not problems else examples(problems))
 
 
 def check_layers(report, facts, settings, def_file):
@@ -258,6 +501,7 @@ def main():
     parser.add_argument("--outline", default="flow/outline.json", help="frozen outline (JSON)")
     parser.add_argument("--settings", default="flow/common.tcl")
     parser.add_argument("--def", dest="def_file", help="routed DEF, for the signal layers")
+    parser.add_argument("--spares", default="flow/spares.tcl", help="spare module script, for its mix")
     args = parser.parse_args()
     report = Report()
     try:
@@ -269,8 +513,9 @@ def main():
         if placed:
             check_keep_outs(report, facts, placed)
         check_pins(report, facts, core)
-        check_chains(report, facts)
+        netlist = check_chains(report, facts)
         check_layers(report, facts, pathlib.Path(args.settings).read_text(), args.def_file)
+        check_spares(report, facts, core, args.spares, netlist)
     except (OSError, KeyError, IndexError, ValueError) as error:
         report.item("facts", False, f"could not be judged: {error!r}")
     print(f"targets: {report.failed} failed")

@@ -16,8 +16,13 @@ set core [$block getCoreArea]
 puts $out "die\t[microns [$die xMin] [$die yMin] [$die xMax] [$die yMax]]"
 puts $out "core\t[microns [$core xMin] [$core yMin] [$core xMax] [$core yMax]]"
 
+set masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  dict set masters [$master getName] $master
+  if {[$inst isDoNotTouch]} {
+    puts $out "dont_touch\tcell\t[$inst getName]"
+  }
   set box [$inst getBBox]
   set place [microns [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[$master isBlock]} {
@@ -34,6 +39,22 @@ foreach inst [$block getInsts] {
   puts $out "cell\t[$inst getName]\t[$master getName]\t[$master getType]\t[$inst getPlacementStatus]\t$place\t[join $pins { }]"
 }
 
+# signal pins of each master in use, for the pins left on no net
+dict for {name master} $masters {
+  set pins {}
+  foreach pin [$master getMTerms] {
+    if {[$pin getSigType] ni {POWER GROUND}} {
+      lappend pins "[$pin getName]=[$pin getIoType]"
+    }
+  }
+  puts $out "master\t$name\t[$master getType]\t[join $pins { }]"
+}
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  puts $out "row\t[$row getName]\t[[$row getSite] getName]\t[$row getOrient]\t[microns [$box xMin] [$box yMin] [$box xMax] [$box yMax]]"
+}
+
 foreach port [$block getBTerms] {
   set box [$port getBBox]
   set layer ""
@@ -48,6 +69,12 @@ foreach port [$block getBTerms] {
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   puts $out "blockage\t[$blockage getMaxDensity]\t[microns [$box xMin] [$box yMin] [$box xMax] [$box yMax]]"
+}
+
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $out "dont_touch\tnet\t[$net getName]"
+  }
 }
 
 # layers of the supply wires

@@ -149,6 +149,7 @@ foreach gate [$block getInsts] {
 # scan-only nets and repeaters left without a load
 set removed_nets 0
 set removed_repeaters 0
+set removed_clock_cells 0
 while {[llength $unloaded]} {
   set net [$block findNet [lindex $unloaded end]]
   set unloaded [lrange $unloaded 0 end-1]
@@ -166,7 +167,12 @@ while {[llength $unloaded]} {
   set repeater 0
   foreach pin $drivers {
     set inst [$pin getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    # placement repair also drives scan links with clock inverters (CKINVDC)
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(CK)?(BUF|INV|HB)} $master]} {
+      if {[string match CK* $master]} {
+        incr removed_clock_cells
+      }
       set input [$inst findITerm A]
       if {[$input getNet] ne "NULL"} {
         lappend unloaded [[$input getNet] getName]
@@ -183,7 +189,7 @@ while {[llength $unloaded]} {
   odb::dbNet_destroy $net
   incr removed_nets
 }
-puts "scan reorder: removed $removed_repeaters repeaters and $removed_nets nets without a load"
+puts "scan reorder: removed $removed_repeaters repeaters ($removed_clock_cells of them clock cells) and $removed_nets nets without a load"
 
 # stitch check against the new order
 dict for {chain names} $chains {

@@ -14,10 +14,12 @@ import sys
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(pathlib.Path(__file__).parent))
 import floorplan  # noqa: E402
+import model_fold  # noqa: E402
 
 GRID = 0.001
 SLACK_TOLERANCE = 1.0  # ps
 MODEL_TOLERANCE = (2.0, 0.02)  # ps, share
+EDGES = ("rise", "fall")
 PORT_GROUPS = [
     ("re", r"re_.*"),
     ("mx", r"mx_.*"),
@@ -450,7 +452,7 @@ def lookup(table, templates, point):
 
 
 def model_arcs(path, loads):
-    """{(port, clock, kind): value} of a timing model, with no input or clock slew and the constraint loads.
+    """{(port, clock, kind, edge): value} of a timing model, with no input or clock slew and the constraint loads.
 
     An output's tables count its own pin capacitance into the load, as a timer does.
     """
@@ -470,16 +472,17 @@ def model_arcs(path, loads):
             clock = timing.attributes.get("related_pin", pin.name)
             tables = {table.kind: lookup(table, templates, point) for table in timing.groups}
             if kind in ("setup_rising", "hold_rising"):
-                values = [tables[name] for name in ("rise_constraint", "fall_constraint") if name in tables]
-                arcs[(pin.name, clock, kind.split("_")[0])] = max(values)
+                reading, table_of = kind.split("_")[0], "{}_constraint"
             elif kind == "rising_edge":
-                values = [tables[name] for name in ("cell_rise", "cell_fall") if name in tables]
-                if "sdf_cond" in timing.attributes:
-                    arcs[(pin.name, clock, "earliest")] = min(values)
-                else:
-                    arcs[(pin.name, clock, "latest")] = max(values)
+                reading, table_of = "earliest" if "sdf_cond" in timing.attributes else "latest", "cell_{}"
             elif kind in ("max_clock_tree_path", "min_clock_tree_path"):
-                arcs[(pin.name, pin.name, "insertion_" + kind[:3])] = tables["cell_rise"]
+                arcs[(pin.name, pin.name, "insertion_" + kind[:3], "rise")] = tables["cell_rise"]
+                continue
+            else:
+                continue
+            for edge in EDGES:
+                if table_of.format(edge) in tables:
+                    arcs[(pin.name, clock, reading, edge)] = tables[table_of.format(edge)]
     return arcs
 
 
@@ -494,10 +497,22 @@ def read_constraints(path):
 
 
 def read_block(path):
-    block = {}
+    """{(port, clock, kind, edge): (value, macro)} of the block's timing and its edge readings (PATH.edges).
+
+    The macro flag of a port's worst path is given to both of its edges.
+    """
+    worst = {}
     for line in pathlib.Path(path).read_text().splitlines():
         port, clock, kind, value, macro = line.split("\t")
-        block[(port, clock, kind)] = (float(value), macro == "1")
+        worst[(port, clock, kind)] = (float(value), macro == "1")
+    block = {}
+    for (port, clock, kind, edge), value in model_fold.read_edges(f"{path}.edges").items():
+        if (port, clock, kind) not in worst:
+            raise ValueError(f"{path}.edges: {port} {clock} {kind} is not in {path}")
+        block[(port, clock, kind, edge)] = (value, worst[(port, clock, kind)][1])
+    for (port, clock, kind), (value, macro) in worst.items():
+        if kind.startswith("insertion"):
+            block[(port, clock, kind, "rise")] = (value, macro)
     return block
 
 
@@ -513,16 +528,17 @@ def check_liberty(args):
         if not model or not block:
             report.item(f"{corner} timing", False, f"{len(model)} arcs in the model, {len(block)} timed in the block")
             continue
-        timed = {port for port, clock, kind in block}
+        timed = {key[0] for key in block}
         compared = collections.defaultdict(list)
         for key, (value, macro) in block.items():
-            port, clock, kind = key
-            label = f"{clock} insertion" if kind.startswith("insertion") else f"{group_of(port)} {kind}"
+            port, clock, kind, edge = key
+            label = f"{clock} insertion" if kind.startswith("insertion") else f"{group_of(port)} {kind} {edge}"
             compared[label].append((key, value, model.get(key), macro))
         untimed = collections.defaultdict(list)
-        for port, clock, kind in model:
-            if clock in port_clocks.get(port, ()) and (port, clock, kind) not in block:
-                untimed[f"{group_of(port)} {kind}"].append(port)
+        for key in model:
+            port, clock, kind, edge = key
+            if clock in port_clocks.get(port, ()) and key not in block:
+                untimed[f"{group_of(port)} {kind} {edge}"].append(port)
         for label in set(untimed) - set(compared):
             compared[label] = []
         for label, entries in sorted(compared.items()):
@@ -548,13 +564,13 @@ def check_liberty(args):
             if sram:
                 detail += f"; estimate where the path meets an SRAM's typical view ({sample(sram, 2)})"
             report.item(f"{corner} {label}", not failed, detail)
-        left_out = sorted({port for port, clock, kind in model if port not in timed and not kind.startswith("insertion")})
+        left_out = sorted({key[0] for key in model if key[0] not in timed and not key[2].startswith("insertion")})
         if left_out:
             report.note(f"{corner}: model arcs of ports that the constraints time by set_max_delay or not in this mode, "
                         f"not compared: {sample(left_out, 6)}")
         for clock in sorted({key[0] for key in model if key[2].startswith("insertion")}):
-            report.note(f"{corner}: {clock} insertion delay in the model {model.get((clock, clock, 'insertion_min'), math.nan):.1f} "
-                        f"to {model.get((clock, clock, 'insertion_max'), math.nan):.1f} ps")
+            report.note(f"{corner}: {clock} insertion delay in the model {model.get((clock, clock, 'insertion_min', 'rise'), math.nan):.1f} "
+                        f"to {model.get((clock, clock, 'insertion_max', 'rise'), math.nan):.1f} ps")
     return report.finish()
 
 
@@ -588,7 +604,8 @@ def main():
     sdc.add_argument("--netlist", required=True)
     liberty = views.add_parser("liberty")
     liberty.add_argument("--corner", nargs=4, action="append", required=True, metavar=("NAME", "LIB", "TSV", "SDC"),
-                         help="a corner's model, the block's timing and the constraints of both, for the output loads")
+                         help="a corner's model, the block's timing (with its edge readings in TSV.edges) and the "
+                              "constraints of both, for the output loads")
     args = parser.parse_args()
     check = {"lef": check_lef, "gds": check_gds, "netlist": check_netlist, "sdc": check_sdc, "liberty": check_liberty}[args.view]
     try:

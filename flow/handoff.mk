@@ -142,6 +142,7 @@ handoff-selftest: handoff-views $(HANDOFF_WORK)/ports.func.ss.signoff.tsv $(HAND
 	$(SPOIL) netlist $(HANDOFF)/$(TOP).v $(SELFTEST)/$(TOP).v
 	$(SPOIL) sdc $(HANDOFF)/$(TOP)_func_ss.sdc $(SELFTEST)/$(TOP)_func_ss.sdc
 	$(SPOIL) liberty $(HANDOFF)/$(TOP)_ss.lib $(SELFTEST)/$(TOP)_ss.lib
+	$(SPOIL) liberty-earlier $(HANDOFF)/$(TOP)_ss.lib $(SELFTEST)/$(TOP)_ss_earlier.lib
 	cp $(HANDOFF_WORK)/ports.func.ss.signoff.tsv $(SELFTEST)/
 	CHECK_SDC=$(SELFTEST)/$(TOP)_func_ss.sdc CHECK_HELPER=0 $(call PORTS_RUN,func,ss,$(SELFTEST)/ports.func.ss.handoff.tsv)
 	$(call expect_failure,lef,$(CHECK_VIEWS) lef $(SELFTEST)/$(TOP).lef --netlist $(HANDOFF)/$(TOP).v \
@@ -155,4 +156,6 @@ handoff-selftest: handoff-views $(HANDOFF_WORK)/ports.func.ss.signoff.tsv $(HAND
 	$(call expect_failure,sdc,$(CHECK_VIEWS) sdc --work $(SELFTEST) --modes func --corners ss \
 	  --sdc $(SELFTEST)/$(TOP)_%s_%s.sdc --netlist $(HANDOFF)/$(TOP).v,sdc func/ss setup)
 	$(call expect_failure,liberty,$(CHECK_VIEWS) liberty --corner ss $(SELFTEST)/$(TOP)_ss.lib \
+	  $(HANDOFF_WORK)/model.ss.tsv $(HANDOFF_WORK)/views_ss.sdc,liberty ss re setup)
+	$(call expect_failure,liberty-earlier,$(CHECK_VIEWS) liberty --corner ss $(SELFTEST)/$(TOP)_ss_earlier.lib \
 	  $(HANDOFF_WORK)/model.ss.tsv $(HANDOFF_WORK)/views_ss.sdc,liberty ss re setup)

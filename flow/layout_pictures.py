@@ -30,6 +30,9 @@ UNATTRIBUTED = "#d0d0d0"
 # not followed, because the scan enable tree and the chains cross every unit
 SCAN_PINS = {"SE", "SI"}
 
+# spare gates and their tie cell, grouped by module
+SPARE_NAME = re.compile(r"spare_m(\d+)_(?:[a-z]+\d*_\d+|tielo)")
+
 UPPER_LAYERS = {"M5", "M6", "M7"}
 LOWER_SHADE = "#a9bcd8"
 UPPER_SHADE = "#e4eaf3"
@@ -342,6 +345,107 @@ def placement(args, masters):
     render(layout, styles, args.png, args.width, box)
 
 
+def units(args, masters):
+    design = read_def(args.def_file, with_nets=True)
+    scale = design["units"]
+    x0, y0, x1, y1 = design["die"]
+
+    # sizes in pixels of the picture, then in database units
+    margin_pixels = 6
+    per_pixel = (x1 - x0) / (args.width - 2 * margin_pixels)
+    margin, row, swatch, marker, dot = (round(pixels * per_pixel) for pixels in (margin_pixels, 16, 10, 9, 3))
+
+    spare_cells = {name for name in design["components"] if name.startswith("spare_")}
+    wrong = sorted(name for name in spare_cells if not SPARE_NAME.fullmatch(name))
+    if wrong:
+        sys.exit(f"layout_pictures: {len(wrong)} spare cells not named spare_mNNN_KIND_K or spare_mNNN_tielo, such as {wrong[0]}")
+    units_of = attribute(design, masters)
+
+    layout = db.Layout()
+    layout.dbu = 1 / scale
+    top = layout.create_cell("units")
+    layers = {unit: layout.layer(db.LayerInfo(number + 1, 0, unit)) for number, (unit, _) in enumerate(UNITS)}
+    unattributed = layout.layer(db.LayerInfo(50, 0, "no unit"))
+    macro_layer = layout.layer(db.LayerInfo(60, 0, "macros"))
+    spare_layer = layout.layer(db.LayerInfo(61, 0, "spare modules"))
+    dot_layer = layout.layer(db.LayerInfo(62, 0, "spare module centres"))
+    die_layer = layout.layer(db.LayerInfo(63, 0, "die"))
+    legend_layer = layout.layer(db.LayerInfo(64, 0, "legend"))
+
+    counts = collections.Counter()
+    spare_boxes = collections.defaultdict(db.Box)
+    macros = 0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            sys.exit(f"layout_pictures: no LEF for {component['master']} ({name})")
+        if not component["placed"]:
+            sys.exit(f"layout_pictures: {name} is not placed")
+        box = footprint(component, masters, scale)
+        if name in spare_cells:
+            spare_boxes[SPARE_NAME.fullmatch(name).group(1)] += box
+            continue
+        if master["class"] == "BLOCK":
+            top.shapes(macro_layer).insert(box)
+            label = db.Text(macro_label(name), db.Trans(box.center().x, box.center().y))
+            label.halign, label.valign = 1, 1
+            top.shapes(legend_layer).insert(label)
+            macros += 1
+            continue
+        if not master["outputs"]:
+            continue
+        unit = units_of[name] or "no unit"
+        top.shapes(layers.get(unit, unattributed)).insert(box)
+        counts[unit] += 1
+    if not macros:
+        sys.exit(f"layout_pictures: no macro found in {args.def_file}")
+
+    def spare_marker(centre):
+        top.shapes(spare_layer).insert(db.Box(centre, centre).enlarged(marker // 2))
+        top.shapes(dot_layer).insert(db.Box(centre, centre).enlarged(dot // 2))
+
+    # one marker for each spare module, at the middle of its cells
+    for box in spare_boxes.values():
+        spare_marker(box.center())
+    top.shapes(die_layer).insert(db.Box(x0, y0, x1, y1))
+
+    # legend under the die, in three columns
+    entries = [(f"{unit}  {counts[unit]:,}", layers[unit]) for unit, _ in UNITS if counts[unit]]
+    if counts["no unit"]:
+        entries.append((f"no unit  {counts['no unit']:,}", unattributed))
+    entries.append((f"SRAM macro  {macros}", macro_layer))
+    if spare_boxes:
+        entries.append((f"spare module  {len(spare_boxes)}", spare_layer))
+    if args.title:
+        entries.insert(0, (args.title, None))
+    rows = -(-len(entries) // 3)
+    column = (x1 - x0) // 3
+    for index, (label, layer) in enumerate(entries):
+        left = x0 + (index // rows) * column
+        bottom = y0 - margin - (index % rows + 1) * row
+        if layer == spare_layer:
+            spare_marker(db.Point(left + swatch // 2, bottom + swatch // 2))
+        elif layer is not None:
+            top.shapes(layer).insert(db.Box(left, bottom, left + swatch, bottom + swatch))
+        text = db.Text(label, db.Trans(left + (swatch + row // 3 if layer is not None else 0), bottom + swatch // 2))
+        text.valign = 1
+        top.shapes(legend_layer).insert(text)
+
+    for unit in sorted(counts):
+        print(f"{unit:20} {counts[unit]:>8,}")
+    print(f"layout_pictures: {macros} macros, {len(spare_boxes)} spare modules of {len(spare_cells)} cells")
+
+    styles = [(layout.get_info(legend_layer), None, "#000000", 0, True),
+              (layout.get_info(dot_layer), "#000000", "#000000", 0, True),
+              (layout.get_info(spare_layer), "#ffffff", "#000000", 1, True),
+              (layout.get_info(macro_layer), None, MACRO_FRAME, 2, True),
+              (layout.get_info(die_layer), None, DIE_FRAME, 1, True)]
+    styles += [(layout.get_info(layers[unit]), fill, fill, 0, True) for unit, fill in UNITS]
+    styles.append((layout.get_info(unattributed), UNATTRIBUTED, UNATTRIBUTED, 0, True))
+    box = db.DBox(x0 - margin, y0 - 2 * margin - rows * row, x1 + margin, y1 + margin) * layout.dbu
+    render(layout, styles, args.png, args.width, box)
+
+
 def routed(args, lef_paths, masters):
     options = db.LoadLayoutOptions()
     # the layers and purposes switched off below would each be reported as unmapped
@@ -401,16 +505,18 @@ def routed(args, lef_paths, masters):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["placement", "routed"])
+    parser.add_argument("kind", choices=["placement", "routed", "units"])
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("png")
     parser.add_argument("--platform", required=True, help="ASAP7 platform folder, with lef/")
     parser.add_argument("--width", type=int, default=1200, help="pixels")
-    parser.add_argument("--title", help="first line of the legend (placement)")
+    parser.add_argument("--title", help="first line of the legend (placement, units)")
     args = parser.parse_args()
     lef_paths = [f"{args.platform}/lef/{name}" for name in LEF_FILES + [master + ".lef" for master in MACRO_MASTERS]]
     if args.kind == "placement":
         placement(args, read_lef(lef_paths))
+    elif args.kind == "units":
+        units(args, read_lef(lef_paths))
     else:
         routed(args, lef_paths, read_lef(lef_paths))
 

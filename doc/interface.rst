@@ -177,11 +177,26 @@ Field           Format 2                             Format 3
 nPRB            1 to 4                               1, 2 or 4
 first PRB       first PRB + nPRB at most 256         first PRB + nPRB at most 256
 symbols         1 or 2                               4 to 14
-DMRS symbols    not checked                          1, 2 or 4
+DMRS symbols    not checked                          1, 2 or 4, to fit the symbols
 A               3 to 53                              3 to 53
 log2 N          polar (A >= 12): 5 to 9              polar (A >= 12): 5 to 9
 mode            polar (A >= 12): 0, 1 or 2           polar (A >= 12): 0, 1 or 2
 ==============  ===================================  ==============================
+
+Since release 1.3 (ECO 2) a format 3 descriptor must also carry a DMRS
+symbol count that fits its length, as 3GPP TS 38.211, clause 6.4.1.3.3.2
+(DM-RS positions for PUCCH formats 3 and 4) allows it:
+
+==============  ===================
+DMRS symbols    Format 3 symbols
+==============  ===================
+1               4
+2               4 to 14
+4               10 to 14
+==============  ===================
+
+Any other pair is refused like a field out of range. Format 2 has no DMRS
+symbol field to check.
 
 For Reed-Muller payloads (A <= 11) log2 N, mode and T are not checked,
 because the Reed-Muller path does not read them. Format 3 is refused on

@@ -8,6 +8,10 @@ SYNTH_SCRIPT := tools/synth.tcl
 # synthesis
 SYNTH_RUN = $(SYNTH) --run-record $(REPORTS)/synth.run.json $(SYNTH_SCRIPT)
 
+# a metal-only ECO's patch, in spare cells only
+ECO_PATCH_SYNTH_SCRIPT := tools/eco_patch.tcl
+ECO_PATCH_SYNTH_RUN = $(SYNTH) $(ECO_PATCH_SYNTH_SCRIPT)
+
 # place and route, one Tcl stage per call
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 

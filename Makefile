@@ -322,6 +322,7 @@ $(RESULTS)/$(CHECK_STAGE).facts.tsv: $(RESULTS)/$(CHECK_STAGE).odb flow/dump_lay
 
 check-targets: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py flow/spares.tcl
 	$(PYTHON) flow/check_targets.py $< --summary $(REPORTS)/2_1_floorplan.json --spares flow/spares.tcl \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) \
 	  $(if $(filter 6_final,$(CHECK_STAGE)),--def $(RESULTS)/6_final.def) > $(REPORTS)/$(CHECK_STAGE).targets.rpt; \
 	  status=$$?; cat $(REPORTS)/$(CHECK_STAGE).targets.rpt; exit $$status
 

@@ -303,7 +303,7 @@ def uncovered(xs, y, centers, heights):
     return missed
 
 
-def check_spares(report, facts, core, spares_script, netlist):
+def check_spares(report, facts, core, spares_script, netlist, used=frozenset()):
     try:
         mix, tie_master = spare_mix(spares_script)
     except (OSError, ValueError) as error:
@@ -412,7 +412,7 @@ def check_spares(report, facts, core, spares_script, netlist):
             tie_nets[module] = tie_net
         tied = {(tie, outputs[0])} if tie_net else set()
         for name, kind in sorted(cells_of.items()):
-            if kind == "tielo":
+            if kind == "tielo" or name in used:
                 continue
             master, status, place, connections = cells[name]
             for pin, direction in masters[master].items():
@@ -433,9 +433,12 @@ def check_spares(report, facts, core, spares_script, netlist):
             others = sorted(set(on_net[tie_net]) - tied)
             if others or tie_net in port_nets:
                 problems.append(("tie nets with other pins", f"{tie_net} on {others[0] if others else 'a port'}"))
+    unknown = sorted(used - set(spares))
+    problems += [("cells in use that are no spares", name) for name in unknown]
+    in_use = f", {len(used)} in use by an ECO and not judged" if used else ""
     report.item("spare tie-off", not problems,
                 f"gate inputs and flop D on the own module's tie net, outputs open, flop clocks from clk "
-                f"({roots['clk']}) or hclk ({roots['hclk']})" if not problems else examples(problems))
+                f"({roots['clk']}) or hclk ({roots['hclk']}){in_use}" if not problems else examples(problems))
 
     # placement
     problems = []
@@ -463,7 +466,7 @@ def check_spares(report, facts, core, spares_script, netlist):
 
     # dont_touch
     problems = [("cells not dont_touch", name) for name in sorted(spares)
-                if not FLOP.match(cells[name][0]) and ("cell", name) not in dont_touch]
+                if not FLOP.match(cells[name][0]) and name not in used and ("cell", name) not in dont_touch]
     problems += [("tie nets not dont_touch", net) for module, net in sorted(tie_nets.items())
                  if ("net", net) not in dont_touch]
     report.item("spare dont_touch", bool(dont_touch) and not problems, "no dont_touch facts" if not dont_touch else
@@ -502,6 +505,7 @@ def main():
     parser.add_argument("--settings", default="flow/common.tcl")
     parser.add_argument("--def", dest="def_file", help="routed DEF, for the signal layers")
     parser.add_argument("--spares", default="flow/spares.tcl", help="spare module script, for its mix")
+    parser.add_argument("--used", help="spare cells that an ECO has taken, one per line")
     args = parser.parse_args()
     report = Report()
     try:
@@ -515,7 +519,8 @@ def main():
         check_pins(report, facts, core)
         netlist = check_chains(report, facts)
         check_layers(report, facts, pathlib.Path(args.settings).read_text(), args.def_file)
-        check_spares(report, facts, core, args.spares, netlist)
+        used = frozenset(pathlib.Path(args.used).read_text().split()) if args.used else frozenset()
+        check_spares(report, facts, core, args.spares, netlist, used)
     except (OSError, KeyError, IndexError, ValueError) as error:
         report.item("facts", False, f"could not be judged: {error!r}")
     print(f"targets: {report.failed} failed")

@@ -13,17 +13,29 @@ ECO_RTL_LIST := build/eco/rtl_files.txt
 ECO_PATCHES := $(wildcard $(ECO)/rtl.patch $(ECO)/bench.patch)
 ECO_CHANGES := $(ECO)/changes.txt
 ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
-# settings of ECO 1, to be set anew for the next change
+# settings of ECO 2
+# A metal-only change (ECO_MODE metal) joins spare cells to the patch and routes only the changed
+# nets below the held layers. The cell mode of ECO 1 adds and removes cells instead.
+ECO_MODE := metal
 # instance and net names of the change start with this
-ECO_PREFIX := eco1
-# the hclk chain, which the new register joins, and the register whose clock leaf it takes
+ECO_PREFIX := eco2
+# cell mode: the hclk chain that a new register joins, and the register whose clock leaf it takes
 ECO_SCAN_CHAIN := 15
 ECO_CLOCK_FROM := u_regs.response
+# metal mode: the patch, its taps, the spare gates that it may use and the layers that it may change
+ECO_RECTIFY := $(ECO)/rectify.sv
+ECO_TAPS := $(ECO)/taps.py
+ECO_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R \
+  XOR2x2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+ECO_ROUTE_LAYERS := M2-M4
+ECO_FREE_LAYERS := M1,V1,M2,V2,M3,V3,M4
+ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_SS_LIBS := $(foreach vt,$(VT_ORDER),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
 
 # The ECO's own rules are left out where the release's rules run on the ECO's build folder.
 ifneq ($(BUILD),$(ECO_BUILD))
 
-.PHONY: eco-patches eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency \
+.PHONY: eco-patches eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency eco-metal-check \
   eco-survivors eco-except eco-except-check eco-handoff eco-handoff-selftest
 
 $(ECO_REPORTS):
@@ -58,6 +70,61 @@ $(ECO_BUILD)/1_synth_eco.v: $(SYNTH_NETLIST) $(ECO_BUILD)/eco_cones.tcl flow/eco
 ECO_RUN = RESULTS=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) ECO_START=$(RESULTS)/6_final.odb ECO_PREFIX=$(ECO_PREFIX) \
   $(TIMEOUT) $(PNR_RUN)
 
+ifeq ($(ECO_MODE),metal)
+
+# nets of the base layout that carry the patch's inputs, and those whose loads it takes
+$(ECO_BUILD)/eco_taps.json: $(RESULTS)/6_final.odb $(ECO_TAPS) $(ECO_CHANGES) flow/eco_taps.py flow/eco_netsim.py | $(ECO_REPORTS)
+	$(PYTHON) flow/eco_taps.py --netlist $(RESULTS)/6_final.v --libs "$(ECO_SS_LIBS)" --taps $(ECO_TAPS) \
+	  --changes $(ECO_CHANGES) --out $@ > $(ECO_REPORTS)/eco_taps.log 2>&1 || (cat $(ECO_REPORTS)/eco_taps.log; exit 1)
+	cat $(ECO_REPORTS)/eco_taps.log
+
+# the patch in spare cells only
+$(ECO_BUILD)/eco_patch_top.sv: $(ECO_BUILD)/eco_taps.json flow/eco_spares.py
+	$(PYTHON) flow/eco_spares.py wrapper --taps $< --out $@
+
+$(ECO_BUILD)/eco_patch.v: $(ECO_BUILD)/eco_patch_top.sv $(ECO_RECTIFY) $(ECO_PATCH_SYNTH_SCRIPT)
+	ECO_PATCH_LIBS="$(ECO_SS_LIBS)" ECO_PATCH_CELLS="$(ECO_SPARE_CELLS)" ECO_PATCH_FILES="$< $(ECO_RECTIFY)" \
+	  ECO_PATCH_NETLIST=$@ $(TIMEOUT) $(ECO_PATCH_SYNTH_RUN) > $(ECO_REPORTS)/eco_patch.log 2>&1 \
+	  || (tail -20 $(ECO_REPORTS)/eco_patch.log; exit 1)
+
+# each patch gate on the nearest free spare of its cell
+$(ECO_BUILD)/eco_spares.tcl: $(ECO_BUILD)/eco_patch.v $(ECO_BUILD)/eco_taps.json flow/eco_spares.py
+	$(PYTHON) flow/eco_spares.py assign --taps $(ECO_BUILD)/eco_taps.json --patch $< --def $(RESULTS)/6_final.def \
+	  --base-netlist $(RESULTS)/6_final.v --prefix $(ECO_PREFIX) --out $@ --nets $(ECO_BUILD)/eco_nets.txt \
+	  --used $(ECO_BUILD)/eco_spares_used.txt --report $(ECO_REPORTS)/eco_spares.rpt
+
+$(ECO_BUILD)/7_1_eco_spares.inputs: $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_spares.tcl FORCE | $(ECO_REPORTS)
+	$(STAMP) $@ $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_spares.tcl $(ECO_BUILD)/eco_nets.txt flow/eco_spare_netlist.tcl $(FLOW_COMMON)
+
+$(ECO_BUILD)/7_1_eco_spares.odb: $(ECO_BUILD)/7_1_eco_spares.inputs
+	ECO_EDITS=$(ECO_BUILD)/eco_spares.tcl ECO_NETS=$(ECO_BUILD)/eco_nets.txt \
+	  $(ECO_RUN) -log $(ECO_REPORTS)/7_1_eco_spares.log flow/eco_spare_netlist.tcl > /dev/null \
+	  || (tail -30 $(ECO_REPORTS)/7_1_eco_spares.log; exit 1)
+
+# the changed nets routed in a scratch database that holds every other wire
+$(ECO_BUILD)/7_2_eco_route.inputs: $(ECO_BUILD)/7_1_eco_spares.odb FORCE
+	$(STAMP) $@ $(ECO_BUILD)/7_1_eco_spares.def flow/eco_metal_route.tcl flow/eco_splice.py $(FLOW_COMMON) -- $(ECO_ROUTE_LAYERS)
+
+$(ECO_BUILD)/7_2_eco_route.def: $(ECO_BUILD)/7_2_eco_route.inputs
+	ECO_NETS=$(ECO_BUILD)/eco_nets.txt ECO_LAYERS=$(ECO_ROUTE_LAYERS) \
+	  $(ECO_RUN) -log $(ECO_REPORTS)/7_2_eco_route.log flow/eco_metal_route.tcl > /dev/null \
+	  || (tail -30 $(ECO_REPORTS)/7_2_eco_route.log; exit 1)
+	$(PYTHON) flow/eco_splice.py splice --eco-def $(ECO_BUILD)/7_1_eco_spares.def --scratch-def $(ECO_BUILD)/7_2_eco_scratch.def \
+	  --nets $(ECO_BUILD)/eco_nets.txt --layers $(ECO_FREE_LAYERS) --lef $(ECO_TECH_LEF) --out $@
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.def flow/eco_metal_final.tcl
+	rm -f $(ECO_BUILD)/6_final.* $(ECO_REPORTS)/6_final.*
+	$(ECO_RUN) -log $(ECO_REPORTS)/7_3_eco_final.log flow/eco_metal_final.tcl > /dev/null \
+	  || (tail -30 $(ECO_REPORTS)/7_3_eco_final.log; exit 1)
+	cp $(REPORTS)/2_1_floorplan.json $(ECO_REPORTS)/
+
+# only the changed nets differ from the base, and only on the free layers; spoiled copies must fail
+eco-metal-check: eco-patches $(ECO_BUILD)/6_final.odb
+	$(PYTHON) flow/eco_splice.py check --base-def $(RESULTS)/6_final.def --final-def $(ECO_BUILD)/6_final.def \
+	  --nets $(ECO_BUILD)/eco_nets.txt --layers $(ECO_FREE_LAYERS) --lef $(ECO_TECH_LEF) --selftest
+
+else
+
 $(ECO_BUILD)/7_1_eco_netlist.inputs: $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_cones.tcl FORCE | $(ECO_REPORTS)
 	$(STAMP) $@ $(RESULTS)/6_final.odb $(ECO_BUILD)/eco_cones.tcl $(RESULTS)/4_cts.chains flow/eco_netlist.tcl \
 	  $(FLOW_COMMON) -- $(ECO_SCAN_CHAIN) $(ECO_CLOCK_FROM) $(ECO_PREFIX)
@@ -85,12 +152,14 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.odb flow/eco_final.tcl
 	  || (tail -30 $(ECO_REPORTS)/7_3_eco_final.log; exit 1)
 	cp $(REPORTS)/2_1_floorplan.json $(ECO_REPORTS)/
 
+endif
+
 # the release's rules, on the ECO's database
 # LAYOUT_FROM_ECO passes to every make below, unlike -o, and keeps the release's stages off this folder.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) LAYOUT_FROM_ECO=1 \
-  RTL_FILES="$$(cat $(ECO_RTL_LIST))"
+  RTL_FILES="$$(cat $(ECO_RTL_LIST))" $(if $(filter metal,$(ECO_MODE)),SPARES_USED=$(ECO_BUILD)/eco_spares_used.txt)
 
-eco: eco-patches $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth_eco.v
+eco: eco-patches $(ECO_BUILD)/6_final.odb $(if $(filter metal,$(ECO_MODE)),$(ECO_BUILD)/1_synth.v,$(ECO_BUILD)/1_synth_eco.v)
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.gds
 
 # equivalence of the ECO's routed netlist with the patched rtl
@@ -127,7 +196,7 @@ eco-except-check: eco-patches $(ECO_BUILD)/7_1_eco_netlist.odb
 
 # the release's own checks of the layout, on the ECO's, and the checks of the change
 ECO_LAYOUT_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-growth
-ECO_OWN_CHECKS := eco-except-check eco-equiv eco-bench eco-latency eco-layout-checks
+ECO_OWN_CHECKS := $(if $(filter metal,$(ECO_MODE)),eco-metal-check,eco-except-check) eco-equiv eco-bench eco-latency eco-layout-checks
 
 eco-layout-checks: eco-patches eco
 	@status=0; for check in $(ECO_LAYOUT_CHECKS); do \

@@ -472,6 +472,59 @@ the loop failing, the remedies in order are lower threshold voltage cells
 on the loop within the 32% SLVT limit, then merging the penalty addition
 into the comparison as one three-operand compare.
 
+Spare cells
+-----------
+
+From release 1.3 the layout carries spare modules for changes after
+tape-out. The likely changes are small and sit in control logic: a
+descriptor or register rule in ``u_regs`` and ``u_desc_fifo``, a field of
+the report in ``u_report``, or a state bit of the decoders' sequencers. Such
+a fix is a few compares, a multiplexer or a gated condition, and at most a
+register. Each module therefore holds every kind once or more, so that a fix
+of ten to twenty gates finds all its kinds within reach:
+
+=========  ======================  =====  =============================================
+Kind       Cell                    Count  Typical use
+=========  ======================  =====  =============================================
+nand2      NAND2x1_ASAP7_75t_R     4      any logic, with the inverters
+nor2       NOR2x1_ASAP7_75t_R      2      conditions and decodes
+inv        INVx1_ASAP7_75t_R       2      polarity, and as the smallest delay
+aoi21      AOI21x1_ASAP7_75t_R     1      gated conditions and multiplexers
+oai21      OAI21x1_ASAP7_75t_R     1      gated conditions and multiplexers
+xor2       XOR2x2_ASAP7_75t_R      1      compares and parity
+buf        BUFx2_ASAP7_75t_R       1      a long new net
+dff        DFFHQNx1_ASAP7_75t_R    1      a state bit or a retimed condition
+tielo      TIELOx1_ASAP7_75t_R     1      ties every signal input of the module low
+=========  ======================  =====  =============================================
+
+A module is 14 cells in one row, 8.05 um wide with 0.216 um between cells,
+and 1.414 um2 of cells. Modules are placed after global placement and the
+scan stitch (``flow/spares.tcl``), fixed, on a 25 um grid over the core,
+each at the nearest free row span to its grid point. A point midway
+between four grid points gets a module too where at least 12 control
+registers (``u_regs``, ``u_desc_fifo``, ``u_cmap_link``, ``u_ingress``,
+``u_report``, the polar sequencer and traceback) stand within 12.5 um. The
+grid puts a module centre within 17.7 um of every point, and a cell of
+each kind lies at most 4 um from its module's centre, so every row point
+is within 25 um of every kind with margin for points that fall on a macro.
+
+The base layout of release 1.3 has 96 modules on the grid, 19 at control
+clusters and 8 grid points on macros without a module: 115 modules, 1,610
+cells and 162.6 um2, 0.68% of the other standard cells (within 0.5% to
+1.5%). Its worst row point is 22.2 um from the nearest spare flop.
+
+Every signal input of a module is tied to its tie cell's net. Outputs stay
+open, so a spare draws only leakage. Gates, tie cells and tie nets are
+dont_touch, so that no repair sizes, moves or removes them. Each spare flop
+stands on the clock of the registers nearest to it (114 on clk, one on
+hclk), and is left free for the clock tree builder, which balances it as a
+leaf. Spare flops are plain DFFHQN cells created after the chains were
+stitched, so no spare is on a scan chain. The floorplan and scan targets
+(``make check-targets``, in CI) hold every layout to the spares' count,
+mix, area, reach, tie-off, placement, dont_touch and chains, and
+``make check-targets-selftest`` shows each of those items failing on a
+spoiled copy.
+
 Engineering change orders
 -------------------------
 
@@ -484,9 +537,10 @@ scripted flow stage that starts from the released ``6_final.odb``, and it has
 a sign-off configuration of its own with the same limits, a frozen table and
 its own targets (Geranium-PUCCH specification, Release 1.1 change).
 
-The released layout has no spare cells, so no ECO here is metal-only. New
-cells take free sites, which hold fill and decap cells in the released
-layout, and every base layer under them changes.
+Releases 1.0 to 1.2 have no spare cells, so ECO 1 added cells in free
+sites and changed every base layer under them. From release 1.3 the layout
+carries spare cells (Spare cells, below), and a change that fits them is
+made in metal alone (ECO 2).
 
 ECO 1: descriptor range check (release 1.1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -548,3 +602,54 @@ release's gates in both. Against the fresh synthesis, whose unchanged logic
 took other gates, that proof left the 124 registers of
 ``u_report.rm_queue`` undecided. The bench, coverage and mutants run on the
 patched design.
+
+ECO 2: DMRS count against the length (release 1.3), metal-only
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change refuses a format 3 descriptor whose DMRS symbol count does not
+fit its length (Geranium-PUCCH interface specification, Descriptor ranges).
+It is made on the routed database of the release 1.3 base with spare cells
+and metal only: no cell is added, removed, moved or resized, and M5 to M7
+and V4 to V6 keep every shape.
+
+The patch does not copy cones. It forces the symbol count that the existing
+range check reads below 4 when the pair is refused, which the check already
+refuses for format 3, so no gate of the check changes and the registers
+``u_regs.ready``, ``u_regs.response`` and ``u_regs.desc_error`` take the new
+rule through their old cones. A pair is judged only where the check would
+pass (DMRS 1, 2 or 4 and 4 to 14 symbols), which lets the patch read single
+bits (``eco/rectify.sv``). The stage runs in this order:
+
+1. The nets that carry word 0 bit 8 and word 1 bits 0 to 4 and 6 of the
+   checked descriptor (the multiplexer of the DESC word in its data phase
+   and the next queue slot) are found in the base netlist by simulation of
+   4,096 random patterns against their definition in ``eco/taps.py``
+   (``flow/eco_taps.py``). Bits 0 and 1 are found only inverted, which the
+   patch takes as they are. The two nets whose loads the patch takes must
+   reach no register but the three above.
+2. The patch is synthesized with only the spare gates allowed: three
+   AOI21, two OAI21, three inverters and one NAND2.
+3. Each gate takes the free spare of its cell nearest to the fixed pins
+   that it joins, and then once more nearest to its placed neighbours
+   (``flow/eco_spares.py``). The gates use spares of modules ``spare_m054``,
+   ``spare_m055`` and ``spare_m109``, within 16 um of the check.
+4. In the base database the used spares' inputs are cut from their tie
+   nets and joined to the patch nets, the loads of the two symbol nets move
+   to the patch outputs, and the wires of every changed net are removed.
+5. In a scratch database read from that DEF, every other net's wire becomes
+   a special wire, which the router keeps as it lies. The changed nets are
+   routed on M2 to M4, and their new wiring alone is put into the ECO's DEF
+   (``flow/eco_splice.py``).
+
+Nineteen nets change: the nine patch gates' outputs, the seven tapped nets
+and the tie nets of the three modules used. The bound of the sign-off goal
+is 25 (nine gates, seven taps and up to nine modules). The change draws
+M1, V1, M2, V2, M3, V3 and M4; M5 and above, the base layers and the cells
+keep the base's masks. ``make eco-metal-check`` holds the final DEF to the
+base's: components, pins and special nets equal, every unchanged net's
+wiring equal, and the changed nets on the free layers only.
+
+The new paths run from the hclk registers and ``hwdata`` through the
+check words, three patch gates and the old check to the three registers.
+They add gate delay on paths that had hold margin, so hold can only gain,
+and no buffer is allowed. Setup is judged by sign-off at every corner.

@@ -415,3 +415,48 @@ hold, every mode and corner                     met
 Release 1.1 had 8,275, 3,440 and 16,511 cells in the three classes of the
 layout flow's own cells, 25,976 um2 of cells and 60.07 mW, with +42.4 ps of
 setup slack and +48.6 ps on the loop (run r12).
+
+Release 1.3 targets
+-------------------
+
+Release 1.3 lays out the sources of release 1.2 again with spare cells
+(Geranium-PUCCH physical and clocking plan, Spare cells), and then makes
+ECO 2 on that base in metal alone: a format 3 descriptor whose DMRS symbol
+count does not fit its length is refused (Geranium-PUCCH interface
+specification, Descriptor ranges). The hand-off views are those of the ECO 2
+layout. Both layouts are signed off against the block's limits and these
+targets:
+
+==============================  ================================  ==================================
+Item                            Base                              ECO 2
+==============================  ================================  ==================================
+function                        release 1.2's, bit-exact          release 1.2's plus the DMRS rule
+latency, throughput             3,432 cycles at most, constant    unchanged
+                                per format and N; 500.00
+die, core, ports, pin sides     the abstract equal to             equal to the base's
+and order                       release 1.2's
+frozen                          none                              ports, pins, pin order, outline,
+                                                                  placement, clock tree and base
+                                                                  layers kept, M5 to M7 and V4 to
+                                                                  V6 held
+cells added, removed, moved,    none                              none of each
+resized
+nets rerouted                   none                              at most 25
+standard-cell area, spares out  at most 25,200 um2                unchanged
+spare area                      0.5% to 1.5% of the other cells   unchanged
+spare reach                     every row point within 25 um of   unchanged
+                                a spare of each kind
+hold buffers on scan shift      at most 1,000                     unchanged
+paths
+hold buffers at SRAM inputs     at most 1,720                     unchanged
+setup, fanout and slew repair   at most 12,000                    unchanged
+cells
+workload power (estimate)       at most 60.0 mW, by group, with   at most 60.0 mW
+                                the spares
+setup slack, func, slow corner  at least +30 ps                   at least +30 ps
+path-metric loop, no exception  at least +35 ps                   at least +35 ps
+hold, every mode and corner     met                               met with no cell added
+==============================  ================================  ==================================
+
+A target that three different, well-founded attempts miss is listed as
+pending with its best figure and cause, and the release goes on.

@@ -128,6 +128,9 @@ PICTURE_TITLE ?= final layout
 doc/placement.png: $(RESULTS)/6_final.odb flow/layout_pictures.py
 	$(LAYOUT_PYTHON) flow/layout_pictures.py placement $(RESULTS)/6_final.def $@ --platform $(PLATFORM_DIR) --title "$(PICTURE_TITLE)"
 
+doc/units.png: $(RESULTS)/6_final.odb flow/layout_pictures.py
+	$(LAYOUT_PYTHON) flow/layout_pictures.py units $(RESULTS)/6_final.def $@ --platform $(PLATFORM_DIR) --width 640 --title "$(PICTURE_TITLE)"
+
 doc/layout.png: $(RESULTS)/6_final.odb flow/layout_pictures.py
 	$(LAYOUT_PYTHON) flow/layout_pictures.py routed $(RESULTS)/6_final.def $@ --platform $(PLATFORM_DIR) --width 640
 
@@ -147,6 +150,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_4_place_detail.def --out build/signoff/ci-early
 	$(MAKE) check-targets
 	$(MAKE) check-targets-selftest
+	$(MAKE) scan-reorder-selftest
 	$(PYTHON) flow/power_sources.py $(RESULTS)/2_4_power.straps $(SIGNOFF_CONFIG) --check
 
 # The whole run compares its main figures with runs/signoff.csv, which is committed with the layout
@@ -168,7 +172,8 @@ signoff-record: gds
 # checks that the sign-off command does not make
 # Every part runs, so that one failure does not hide the others, and the target fails if any did.
 OWN_CHECKS := own-scan own-vt own-utilization own-clocks own-targets own-metric own-agreement own-agreement-selftest \
-  own-growth own-bench own-latency own-power own-docs own-free own-scan-order own-scan-en own-scan-en-selftest
+  own-growth own-bench own-latency own-power own-docs own-free own-scan-order own-scan-en own-scan-en-selftest \
+  scan-reorder-selftest
 .PHONY: own-checks $(OWN_CHECKS)
 
 own-checks:
@@ -326,9 +331,15 @@ check-targets: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py flow/sp
 	  $(if $(filter 6_final,$(CHECK_STAGE)),--def $(RESULTS)/6_final.def) > $(REPORTS)/$(CHECK_STAGE).targets.rpt; \
 	  status=$$?; cat $(REPORTS)/$(CHECK_STAGE).targets.rpt; exit $$status
 
+# the scan reorder's removal of unloaded repeater chains, CKINVDC inverters included, on planted chains
+scan-reorder-selftest: $(RESULTS)/$(CHECK_STAGE).odb tests/scan/reorder_cleanup.tcl flow/scan_reorder.tcl
+	CHECK_STAGE=$(CHECK_STAGE) $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/$(CHECK_STAGE).reorder_cleanup.log \
+	  tests/scan/reorder_cleanup.tcl > /dev/null || (grep -E '^(PASS|FAIL)|Error' $(REPORTS)/$(CHECK_STAGE).reorder_cleanup.log; exit 1)
+	grep -E '^(PASS|FAIL)' $(REPORTS)/$(CHECK_STAGE).reorder_cleanup.log
+
 # the same check on spoiled copies of the stage's facts, each of which must fail its own item
 # It needs facts that pass every target, and takes about 40 s with four checks at a time.
-.PHONY: check-targets-selftest
+.PHONY: check-targets-selftest scan-reorder-selftest
 check-targets-selftest: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py flow/spares.tcl tests/targets/selftest.py
 	$(PYTHON) tests/targets/selftest.py $< --summary $(REPORTS)/2_1_floorplan.json --spares flow/spares.tcl \
 	  --work $(REPORTS)/$(CHECK_STAGE).targets_selftest

@@ -46,6 +46,11 @@ def main():
     design["files"] = [prefix + name for name in design["files"]]
     design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]
     design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]
+    # the bench runs from the project's root, so a bench that takes the folder of its cases is
+    # pointed at the patched copy's
+    bench_files = " ".join(pathlib.Path(name).read_text() for name in design["bench"]["files"])
+    if "cases=%s" in bench_files:
+        design["bench"]["plusargs"] = [f"{item} +cases={prefix}tests/cases" for item in design["bench"]["plusargs"]]
     pathlib.Path(args.design).write_text(json.dumps(design, indent=2) + "\n")
     pathlib.Path(args.rtl_list).write_text(" ".join(design["files"]) + "\n")
     print(f"eco source: {len(args.patches)} patches applied in {out}")

@@ -379,6 +379,8 @@ def check_spares(report, facts, core, spares_script, netlist, used=frozenset()):
     rows = [row_points(box(place)) for name, site, orient, place in facts["row"]]
     centers = collections.defaultdict(list)
     for name, kind in spares.items():
+        if name in used:
+            continue
         b = cells[name][2]
         centers[kind].append(((b[0] + b[2]) / 2, (b[1] + b[3]) / 2))
     points = sum(len(xs) for xs, y, step in rows)
@@ -395,8 +397,9 @@ def check_spares(report, facts, core, spares_script, netlist, used=frozenset()):
         problems.append(f"{len(missed)} out of reach of {kind}, the farthest {distance:.1f} um away at "
                         f"({x:.1f}, {y:.1f})")
     report.item("spare reach", bool(rows) and not problems, "no rows in the facts" if not rows else
-                f"every point of {len(rows)} rows within {SPARE_REACH:.0f} um of a spare of each kind ({points} points "
-                f"at most {coarsest:.3f} um apart, every row point within {REACH_ERROR} um of one)" if not problems
+                f"every point of {len(rows)} rows within {SPARE_REACH:.0f} um of a{' free' if used else ''} spare of "
+                f"each kind ({points} points at most {coarsest:.3f} um apart, every row point within {REACH_ERROR} um "
+                "of one)" if not problems
                 else f"row points beyond {SPARE_REACH:.0f} um, " + "; ".join(problems))
 
     # tie-off

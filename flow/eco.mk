@@ -63,8 +63,10 @@ $(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/1_synth.v $(ECO_CHANGES) flow/eco_cones
 
 # The released netlist with the same cones put in is the ECO's synthesized netlist for sign-off:
 # the unchanged logic keeps the release's gates there, as it does in the layout.
+ifneq ($(ECO_MODE),metal)
 $(ECO_BUILD)/1_synth_eco.v: $(SYNTH_NETLIST) $(ECO_BUILD)/eco_cones.tcl flow/eco_synth.py flow/eco_cones.py
 	$(PYTHON) flow/eco_synth.py --release $(SYNTH_NETLIST) --patch $(ECO_BUILD)/eco_cones.tcl --prefix $(ECO_PREFIX) --out $@
+endif
 
 # stages on the released routed database, each saved
 ECO_RUN = RESULTS=$(ECO_BUILD) REPORTS=$(ECO_REPORTS) ECO_START=$(RESULTS)/6_final.odb ECO_PREFIX=$(ECO_PREFIX) \
@@ -118,6 +120,12 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.def flow/eco_metal_final.tc
 	  || (tail -30 $(ECO_REPORTS)/7_3_eco_final.log; exit 1)
 	cp $(REPORTS)/2_1_floorplan.json $(ECO_REPORTS)/
 
+# The base's synthesized netlist with the patch put in is the ECO's synthesized netlist for
+# sign-off, so that the unchanged logic keeps the base's gates on both sides of its proof.
+$(ECO_BUILD)/1_synth_eco.v: $(SYNTH_NETLIST) $(ECO_BUILD)/eco_patch.v $(ECO_BUILD)/eco_taps.json flow/eco_metal_synth.py
+	$(PYTHON) flow/eco_metal_synth.py --base $(SYNTH_NETLIST) --patch $(ECO_BUILD)/eco_patch.v --taps $(ECO_BUILD)/eco_taps.json \
+	  --libs "$(ECO_SS_LIBS)" --prefix $(ECO_PREFIX) --out $@
+
 # only the changed nets differ from the base, and only on the free layers; spoiled copies must fail
 eco-metal-check: eco-patches $(ECO_BUILD)/6_final.odb
 	$(PYTHON) flow/eco_splice.py check --base-def $(RESULTS)/6_final.def --final-def $(ECO_BUILD)/6_final.def \
@@ -159,7 +167,7 @@ endif
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) LAYOUT_FROM_ECO=1 \
   RTL_FILES="$$(cat $(ECO_RTL_LIST))" $(if $(filter metal,$(ECO_MODE)),SPARES_USED=$(ECO_BUILD)/eco_spares_used.txt)
 
-eco: eco-patches $(ECO_BUILD)/6_final.odb $(if $(filter metal,$(ECO_MODE)),$(ECO_BUILD)/1_synth.v,$(ECO_BUILD)/1_synth_eco.v)
+eco: eco-patches $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/1_synth_eco.v $(ECO_BUILD)/1_synth.v
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final.gds
 
 # equivalence of the ECO's routed netlist with the patched rtl

@@ -163,6 +163,27 @@ def assign(args):
             free[cell].remove(best)
             placed[name] = best
 
+    # span of each patch net over its spares and fixed cells
+    # A net longer than the bound adds more delay on the hclk path than the plan allows for.
+    points_on = collections.defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for net in pins.values():
+            points_on[base_net[net]].append(components[placed[name]][1:])
+    for net, points in points_on.items():
+        loads = cells_on.get(net, [])
+        if net in taps["replace"].values():
+            loads = []
+        for output, replaced in taps["replace"].items():
+            if net == base_net[out_name(output)]:
+                loads = cells_on.get(replaced, [])
+        points.extend(components[cell][1:] for cell in loads if cell in components)
+    spans = {net: (max(p[0] for p in points) - min(p[0] for p in points)
+                   + max(p[1] for p in points) - min(p[1] for p in points)) / units for net, points in points_on.items()}
+    longest = max(spans, key=spans.get)
+    print(f"eco spares: longest patch net {longest}, {spans[longest]:.1f} um half-perimeter, bound {args.max_span:.0f} um")
+    if spans[longest] > args.max_span:
+        sys.exit(f"eco spares: {longest} spans {spans[longest]:.1f} um, beyond {args.max_span:.0f} um")
+
     # database edits
     modules = sorted({SPARE.match(spare).group(1) for spare in placed.values()})
     changed = set()
@@ -227,6 +248,7 @@ def main():
     mapping.add_argument("--nets", required=True, help="the nets that change")
     mapping.add_argument("--report", required=True)
     mapping.add_argument("--used", required=True, help="the spares that the patch takes")
+    mapping.add_argument("--max-span", type=float, default=45.0, help="half-perimeter bound of a patch net, um")
     args = parser.parse_args()
     if args.command == "wrapper":
         write_wrapper(args)

@@ -139,6 +139,11 @@ def compare(base, final, changed, allowed, vias):
             continue
         if final["NETS"].get(name) != statement:
             failures.append(f"net {plain} changed or went missing")
+    # the old wiring of a changed net is removed, so it must not have held a shape on a held layer
+    for name, statement in base["NETS"].items():
+        plain = name.replace("\\", "")
+        if plain in changed and layers_of(statement, vias) - allowed:
+            failures.append(f"changed net {plain} lost its wiring on {sorted(layers_of(statement, vias) - allowed)}")
     layers_used = set()
     for name, statement in final["NETS"].items():
         plain = name.replace("\\", "")

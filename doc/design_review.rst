@@ -603,3 +603,217 @@ of their clock's mean at SS, TT and FF (the sign-off limit is 30 ps), hold
 at TT (worst +13.7 ps against +7.7 ps at FF after the CTS repair) and the
 clock-pin slew at TT (at most 33.7 ps). Sign-off on a routed layout,
 ``make handoff`` and the model writer's insertion delay were not run.
+
+Release 1.3 spare cells and ECO 2
+---------------------------------
+
+The Spare cells and ECO 2 sections of the physical and clocking plan, the
+Release 1.3 targets, the scripts of the metal-only stage and ECO 2's
+sign-off configuration were worked through six cases: hclk setup through
+the patch, hold without buffers, the spare flops and the clock tree, scan,
+equivalence and LVS, and the frozen checks. The cases were worked on the
+release 1.3 base and on ECO 2's layout built from it, as both stood in the
+build folders of the working checkout at commit 7416ef2.
+Timing used the flow's own setup of ``scripts/mode_timing.tcl``: the
+functional constraints, one corner a session and the open tool's
+extraction. The base's SPEF in its build folder is older than its database,
+so the base was extracted again. Figures are at SS unless a row says
+otherwise. No sign-off of either layout had ended when these were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 40 18
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - **Nothing bounds how far the mapping may take a spare, and the stage
+       times nothing before sign-off.** Found by working case 1 through the
+       plan. ``flow/eco_spares.py`` takes the nearest free spare of each
+       cell at any distance. The worst patch path runs from ``hwdata[2]``
+       through the check word multiplexer and four patch gates
+       (``spare_m109_inv_0``, ``spare_m054_aoi21_0``,
+       ``spare_m055_oai21_0``, ``spare_m055_aoi21_0``) to
+       ``u_regs.ready``, with +317.8 ps of setup slack. The same path has
+       +607.9 ps in the base, so the patch costs 290 ps, 269.6 ps of it in
+       the four x1 gates. ``hwdata`` arrives 1,100 ps after the mean hclk
+       arrival, which leaves 1,325 ps less the setup time of the 2.5 ns
+       period, and this path uses 963 ps of it. With the wire of a spare
+       25 um further on each of the path's five nets (0.18 fF and 46 ohm a
+       micron as pi models, the change applied to the extracted slack) the
+       slack falls to about +61 ps, and with 50 um to about -223 ps. One
+       gate 50 um further leaves about +91 ps, and 75 um about -36 ps. At
+       75 um on all 16 patch nets 18 pins also miss the 320 ps slew limit
+       (up to 391 ps).
+     - medium
+     - Flow change. The mapping stops when a patch net spans more than
+       30 um, and the stage times the edited database at SS and FF before
+       routing, with estimated parasitics on the changed nets, and stops
+       below the +30 ps setup target or on a hold miss. The plan gives the
+       AHB budget that the patch paths share.
+     - none yet; sign-off's goal ``setup_slack_func_SS_ns`` sees a miss
+       only after the whole stage
+   * - **The patch is spread over three modules because a module holds one
+       AOI21 and one OAI21.** Found by working case 1. The patch synthesis
+       chose three AOI21 and two OAI21, so the mapping had to use
+       ``spare_m054``, ``spare_m055`` and ``spare_m109``. The path runs
+       m109, m054, m055 and back to the check, on about 19 fF of wire
+       (``eco2_03`` alone has 7.1 fF). The plan speaks of three patch gates
+       on the path and of spares within 16 um of the check, while there
+       are four gates in series and the AOI21 of ``spare_m054`` is 19 um
+       from the check.
+     - low
+     - Document change for the figures. Flow change proposed: the patch
+       synthesis prefers the kinds that a module holds several times (four
+       NAND2, two NOR2, two INV), or the mix holds two AOI21 and two OAI21.
+     - none yet
+   * - **The plan's hold argument covers only the two replaced bits.**
+       Found by working case 2. The arcs from ``format3``, the DMRS bits
+       and symbol bits 0 and 1 into ``symbols_checked`` are new, so a new
+       path can be shorter than every old one between the same registers.
+       On ECO 2 it is not. At FF the shortest patch path (``hwdata[3]``
+       through ``spare_m109_inv_1`` and ``spare_m109_aoi21_0`` to
+       ``u_regs.desc_error``) has +162.5 ps of hold slack, against +125.3 ps
+       through the same tap in the base. Every tap's shortest path gained
+       (``_094590_`` from +136.4 to +153.6 ps), and the three registers'
+       worst hold (+50.7, +80.2 and +80.6 ps) is within 0.1 ps of the
+       base's. A miss could be mended only by another spare or a longer
+       route.
+     - low
+     - Document change: the plan says which paths are new and that hold is
+       judged at FF by the stage's timing (first row) and by sign-off.
+     - sign-off's hold check; ``own-agreement`` on the ECO
+   * - **The spare flops draw clock power, not only leakage.** Found by
+       working case 3. Each spare flop hangs on the ungated root clock, and
+       the tree builder put 41 of the 115 on leaf nets of their own: 22 leaf
+       buffers (12 BUFx4, 9 BUFx8, one BUFx12) drive only spare flops. At
+       TT with the timer's clock activity the flops draw 0.109 mW and those
+       22 buffers 0.084 mW, while the gates and tie cells draw 0.13 uW.
+       The 0.19 mW is more than the 0.158 mW that release 1.2 left under
+       the 60.0 mW limit (59.842 mW, run r15).
+     - medium
+     - Flow change proposed: after the tree, each spare flop is moved to
+       the nearest ungated leaf net of other registers, so that no buffer
+       serves spares alone. The plan's sentence on power is corrected, and
+       the power figure of the base names the spares' share.
+     - sign-off's power goal on the base (not yet run to the end)
+   * - **A spare flop serves badly as the register of a likely change.**
+       Found by working case 3. The likely changes sit in ``u_regs`` and
+       ``u_desc_fifo`` on hclk, and the base has one hclk spare flop
+       (``spare_m105``, 23 um south of the range check), because the clock
+       is chosen by a vote over all registers nearby. A DFFHQNx1 has QN
+       only, no reset and no scan, so a used one needs two to four more
+       gates for its enable and synchronous reset, and stays off every
+       chain. The project's register-paired equivalence left the 115
+       unused spare flops unpaired without harm, but a used one named
+       ``spare_m105_dff_0`` cannot pair with the RTL register, and a
+       rename counts as a removed and an added cell in [frozen].
+     - medium
+     - Document and flow change. The hclk control cluster gets two or more
+       hclk spare flops, chosen by the control registers' domain. The plan
+       gives the procedure for a used spare flop: the gates it needs, a
+       pairing list for the equivalence proof, and that it stays off the
+       chains.
+     - none yet
+   * - **Sign-off's equivalence of ECO 2 is set up as the one that failed
+       for ECO 1.** Found by working case 5. ``files.synth`` is the patched
+       RTL synthesized anew. Against such a netlist sign-off's
+       register-by-register proof left 124 registers of
+       ``u_report.rm_queue`` undecided in ECO 1, which then took
+       ``flow/eco_synth.py``'s netlist. The metal mode has no such netlist,
+       and the ``1_synth_eco.v`` in the ECO's build folder is ECO 1's. The
+       project's own proof passes: run from a scratch folder, the patched
+       RTL against its synthesis and the routed ECO 2 netlist against that
+       synthesis were both equivalent, with 28,816 registers paired and the
+       115 spare flops unpaired on the layout's side.
+     - medium
+     - Flow change if sign-off leaves points undecided: the metal mode
+       writes the base's synthesized netlist with the patch netlist put on
+       the tap nets, and names it as ``files.synth``.
+     - ECO 2 sign-off, equiv and rtl (not yet ended); ``make eco-equiv``
+   * - **The spare reach item counts spares that an ECO has taken.** Found
+       while working case 3. ``flow/check_targets.py`` leaves used spares
+       out of the tie-off and dont_touch items but not out of reach, so
+       the ECO's targets cannot show reach falling. After ECO 2 the nearest
+       free AOI21 is 17.4 um from the range check (``spare_m068``), and the
+       worst row point from a free AOI21 moves from 19.5 to 20.6 um (a
+       1 um grid over the core, macros and their halos out), still within
+       25 um.
+     - low
+     - Flow change: the reach item leaves the cells listed in
+       ``SPARES_USED`` out, and the selftest spoils a copy by marking the
+       spares of one module as used.
+     - ``own-targets`` on the ECO, once changed
+   * - **The metal check does not look at the wires that it removes.**
+       Found by working case 6. ``flow/eco_splice.py check`` holds the new
+       wiring of the changed nets to M1 to M4, but their old wiring in the
+       base is not judged, and ``eco_spare_netlist.tcl`` destroys it
+       whole. On ECO 2 the ten existing changed nets were routed on M1 to
+       M3 (one on M4) in the base, so no held shape went. A tap net with
+       a base route on M5 would lose M5 shapes that only sign-off's
+       [frozen] layers item would see.
+     - low
+     - Flow change: the check also fails when a changed net had wiring on
+       a held layer in the base, and the tap finder prefers nets without
+       such wiring.
+     - ``make eco-metal-check`` (passes on ECO 2: 162,660 nets equal, 19
+       changed, 9 of them new)
+   * - **The tap finder moves the loads of one net where several may carry
+       the bit, and rests its choice on random patterns.** Found while
+       reading the tap finder. ``flow/eco_taps.py`` takes the first of the equal nets by name. For
+       a replaced bit with a buffered copy, only that net's loads would
+       move. The forwarded DESC word is selected in about 1 of 512 random
+       patterns (8 of 4,096), so a net that misses the forwarding differs
+       in about four patterns only. On ECO 2 every bit had one equal net,
+       and the equivalence proof above confirms the taps.
+     - low
+     - Flow change: the finder fails when a replaced bit has more than
+       one equal net, and the stage runs ``eco-equiv`` before sign-off.
+     - ``make eco-equiv``
+
+Cases that held on these layouts: the patch's don't-care reasoning (every
+DMRS value, every symbol count and both outcomes of the other fields give
+the patched RTL's verdict, 256 cases), the frozen items kept by ECO 2
+(``make eco-metal-check`` passes, and the router drew no M1 wire: its 103
+V1 cuts land on the cells' pins, so cells, fill and M5 to M7 stay), the
+goals of no cell added, removed, moved or resized and at most 25 rerouted
+nets (19 nets, ten of them in the base, whichever way the new ones are
+counted), the worst setup slack at SS (+31.3 ps in both layouts, on a path
+that the patch does not touch), and the spare flops' clock arrivals, which
+lie inside the scan flops' range at SS (384.2 to 413.0 ps against 383.9
+to 422.0 ps) and FF (204.7 to 223.8 ps against 201.8 to 229.2 ps), so the
+hand-off model's insertion range does not move. Scan is untouched by
+ECO 2, since none of the 19 nets is a scan net. The spare cells hold about
+4,500 pins (about 9,000 stuck-at faults, 0.6% of the block's) that no
+pattern can test, because their inputs are tied and their outputs open.
+The block has no ATPG patterns, so a coverage figure has to class these
+faults as tied or unused. LVS of the open outputs and sign-off's
+equivalence with the unloaded spare flops were not judged, because no
+sign-off run of either layout had reached them.
+
+The findings were answered as follows before the sign-off runs of
+release 1.3's working checkout (run r16):
+
+=====================================  ======================================================  ===============================
+Finding                                Answer                                                  Covered by
+=====================================  ======================================================  ===============================
+no bound on a spare's distance         the mapping stops on a patch net longer than 45 um      ``flow/eco_spares.py``
+                                       (ECO 2's longest is 37.7 um); no timing of the edited   (stops the stage); sign-off
+                                       database before routing, which stays open               setup goal, ``own-agreement``
+patch spread over three modules        the plan's figures corrected (four gates in series,     none; the mix stays
+                                       19 um); the mix keeps one AOI21 and one OAI21
+hold argument                          the plan says which paths are new and that hold is      sign-off's hold check,
+                                       judged at FF                                            ``own-agreement`` on the ECO
+spare flops' clock power               the plan says that spare flops draw clock power; the    sign-off's power goal on the
+                                       base's power is judged with them                        base (run r16)
+spare flop as a register               open: one hclk spare flop, QN only, no reset or scan    none
+sign-off's equivalence set-up          sign-off compares with the base's synthesized netlist   sign-off ``equiv`` and ``rtl``
+                                       plus the patch (``flow/eco_metal_synth.py``)            of ECO 2 (run r16)
+reach counts used spares               the reach item counts free spares only on an ECO        ``own-targets`` on the ECO
+removed wiring not judged              ``eco-metal-check`` fails where a changed net's old     ``make eco-metal-check`` and
+                                       wiring held a shape on a held layer                     its spoiled copies
+tap finder's choice                    the finder fails where a replaced bit has more than     ``flow/eco_taps.py``,
+                                       one equal net; the taps rest on random patterns and     ``make eco-equiv``
+                                       are confirmed by the equivalence proof
+=====================================  ======================================================  ===============================

@@ -514,7 +514,8 @@ cells and 162.6 um2, 0.68% of the other standard cells (within 0.5% to
 1.5%). Its worst row point is 22.2 um from the nearest spare flop.
 
 Every signal input of a module is tied to its tie cell's net. Outputs stay
-open, so a spare draws only leakage. Gates, tie cells and tie nets are
+open, so a spare gate draws only leakage. A spare flop draws clock power,
+because it is a leaf of its clock tree. Gates, tie cells and tie nets are
 dont_touch, so that no repair sizes, moves or removes them. Each spare flop
 stands on the clock of the registers nearest to it (114 on clk, one on
 hclk), and is left free for the clock tree builder, which balances it as a
@@ -631,8 +632,10 @@ bits (``eco/rectify.sv``). The stage runs in this order:
    AOI21, two OAI21, three inverters and one NAND2.
 3. Each gate takes the free spare of its cell nearest to the fixed pins
    that it joins, and then once more nearest to its placed neighbours
-   (``flow/eco_spares.py``). The gates use spares of modules ``spare_m054``,
-   ``spare_m055`` and ``spare_m109``, within 16 um of the check.
+   (``flow/eco_spares.py``). The mapping stops on a patch net longer than
+   45 um (half the perimeter of its pins' box). The gates use spares of
+   modules ``spare_m054``, ``spare_m055`` and ``spare_m109``, within 19 um
+   of the check, and the longest patch net spans 37.7 um.
 4. In the base database the used spares' inputs are cut from their tie
    nets and joined to the patch nets, the loads of the two symbol nets move
    to the patch outputs, and the wires of every changed net are removed.
@@ -650,6 +653,22 @@ base's: components, pins and special nets equal, every unchanged net's
 wiring equal, and the changed nets on the free layers only.
 
 The new paths run from the hclk registers and ``hwdata`` through the
-check words, three patch gates and the old check to the three registers.
-They add gate delay on paths that had hold margin, so hold can only gain,
-and no buffer is allowed. Setup is judged by sign-off at every corner.
+check words, up to four patch gates in series and the old check to the
+three registers. The worst of them, from ``hwdata[2]`` to
+``u_regs.ready``, had +317.8 ps of setup slack at SS against +607.9 ps in
+the base (the design review's timing of the ECO database), inside the
+1,100 ps input delay that the AHB-Lite budget leaves ``hwdata``. The 45 um
+bound keeps that path above the +30 ps target by the review's wire
+estimate (25 um more on each of its five nets still left about +61 ps).
+The arcs from the format, DMRS and low symbol bits into the forced bits are
+new paths, not longer old ones, so hold is judged at FF rather than
+assumed. No buffer is allowed, so a hold miss could be mended only by
+another spare or a longer route. Setup and hold are judged by sign-off at
+every corner and by ``own-agreement`` on the ECO's database.
+
+Sign-off's equivalence compares the ECO's routed netlist with the base's
+synthesized netlist into which the same patch gates are put on the same
+nets (``flow/eco_metal_synth.py``), so that the unchanged logic keeps the
+base's gates on both sides. The equivalence checker proves the routed
+netlist equal to the patched RTL through its fresh synthesis
+(``make eco-equiv``).

@@ -104,7 +104,9 @@ def main():
         inverted = sorted(by_value.get(design.ones & ~value, []))
         print(f"eco taps: {port}: {len(equal)} nets equal {equal[:4]}, {len(inverted)} inverted {inverted[:4]}")
         replaced = port in taps.REPLACE.values()
-        if equal:
+        if replaced and len(equal) > 1:
+            failures.append(f"{port}: {len(equal)} nets carry it, and the patch would take the loads of one only")
+        elif equal:
             result["inputs"][port] = {"net": equal[0], "inverted": False}
         elif inverted and not replaced:
             result["inputs"][port] = {"net": inverted[0], "inverted": True}

@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 set free 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match sparegate*_tielo $name]} {
+    $inst setDoNotTouch 1
+    continue
+  }
   if {![regexp {^(spare_m\d+)_(\w+)$} $name -> module kind] || [string match dff_* $kind]} continue
   set tie [$block findNet ${module}_tie]
   set tied 1
@@ -23,7 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_m*_tie [$net getName]]} {
+  if {[string match spare_m*_tie [$net getName]] || [string match sparegate*_tie [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

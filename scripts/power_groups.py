@@ -49,7 +49,9 @@ def read_instances(path):
                 watts = [float(value) for value in fields[2:]]
             except ValueError:
                 raise Failure(f"{path}:{number}: not a number in '{line.strip()}'")
-            if not name or not cell or any(not math.isfinite(value) or value < 0 for value in watts):
+            # a cell's internal power may be slightly negative where its tables credit charge back
+            if not name or not cell or any(not math.isfinite(value) for value in watts) \
+                    or any(value < 0 for value in watts[1:]) or watts[0] < -1e-9:
                 raise Failure(f"{path}:{number}: bad row '{line.strip()}'")
             # the timer writes the total itself, so a row whose parts disagree with it was altered
             if abs(sum(watts[:3]) - watts[3]) > 1e-9 * max(1.0, watts[3]) + 1e-15:

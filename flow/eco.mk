@@ -119,6 +119,7 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/7_2_eco_route.def flow/eco_metal_final.tc
 	$(ECO_RUN) -log $(ECO_REPORTS)/7_3_eco_final.log flow/eco_metal_final.tcl > /dev/null \
 	  || (tail -30 $(ECO_REPORTS)/7_3_eco_final.log; exit 1)
 	cp $(REPORTS)/2_1_floorplan.json $(ECO_REPORTS)/
+	cp $(RESULTS)/4_cts.chains $(RESULTS)/4_cts.scan_order.flops $(ECO_BUILD)/
 
 # The base's synthesized netlist with the patch put in is the ECO's synthesized netlist for
 # sign-off, so that the unchanged logic keeps the base's gates on both sides of its proof.

@@ -234,7 +234,7 @@ eco-handoff: eco-patches eco $(HANDOFF)/$(TOP).lef
 
 # the comparison of abstracts on a spoiled copy of the ECO's
 eco-handoff-selftest: eco-patches $(ECO_HANDOFF)/$(TOP).lef
-	$(SPOIL) lef $< $(ECO_BUILD)/spoiled.lef
+	$(SPOIL) lef $(ECO_HANDOFF)/$(TOP).lef $(ECO_BUILD)/spoiled.lef
 	@if $(CHECK_VIEWS) lef $(ECO_BUILD)/spoiled.lef --same-as $(HANDOFF)/$(TOP).lef > $(ECO_BUILD)/spoiled_lef.out 2>&1; then \
 	  echo "FAIL  selftest same pins: a spoiled abstract passed"; exit 1; \
 	elif ! grep -q '^FAIL  lef same pins' $(ECO_BUILD)/spoiled_lef.out; then \

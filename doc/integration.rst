@@ -405,6 +405,39 @@ clk    288.4 to 365.8 ps     175.1 to 227.3 ps
 hclk   151.5 to 161.0 ps     93.4 to 100.3 ps
 =====  ====================  ====================
 
+Release 1.3 is a new layout of release 1.2's sources with spare cells
+(Geranium-PUCCH physical and clocking plan, Spare cells), and ECO 2 on it
+in metal alone. Its views are those of the ECO 2 layout. The figures below
+come from ``make handoff`` on the working checkout's layouts of run r16:
+every check of both view sets passed, and the ECO's LEF equals the base's,
+which equals release 1.1's pin for pin (427 pins and the size). The SDC
+files of the ECO name these reference registers:
+
+=====  ===============================================================  ===========================================================
+Clock  Reference pin at SS (release 1.3)                                Reference pin at FF (release 1.3)
+=====  ===============================================================  ===========================================================
+clk    ``u_transform.g_multiplier[0].u_multiplier.product_imag[23]``    ``u_transform.g_bank[1].g_row[15].fill_entry[40]$_DFF_P_``
+       ``$_DFF_P_/CLK``                                                 ``/CLK``
+hclk   ``u_desc_fifo.storage[1][364]$_DFFE_PP_/CLK``                    ``u_desc_fifo.storage[1][123]$_DFFE_PP_/CLK``
+=====  ===============================================================  ===========================================================
+
+ECO 2 changes these masks between the base and the ECO, and no other:
+
+===========================  =========================================================
+Masks                        Content
+===========================  =========================================================
+M1, V1, M2, V2, M3, V3, M4   the 19 nets of the change (nine of them new), routed on M2
+                             to M4 with V1 cuts on the spares' pins
+===========================  =========================================================
+
+The base layers, V0 and M5 and above hold the base's shapes
+(``make eco-metal-check`` on the layouts of run r16; sign-off's frozen
+check passed 13 of 13 items on ECO 2 of the trial base r16a, and has not
+yet run on the final base). The
+block's 115 spare modules and ten spare clock gates stay in the abstract's
+obstructions like any other cell. The spare flops' clocks are gated off, so
+the spares draw only leakage, and the ECO adds no clock sink.
+
 Estimates
 ---------
 

@@ -434,9 +434,10 @@ The base layers, V0 and M5 and above hold the base's shapes
 (``make eco-metal-check`` on the layouts of run r16; sign-off's frozen
 check passed 13 of 13 items on ECO 2 of the trial base r16a, and has not
 yet run on the final base). The
-block's 115 spare modules and ten spare clock gates stay in the abstract's
-obstructions like any other cell. The spare flops' clocks are gated off, so
-the spares draw only leakage, and the ECO adds no clock sink.
+block's 115 spare modules stay in the abstract's obstructions like any
+other cell. The 115 spare flops are leaves of the clock trees, so they add
+clock power (about 0.57 mW in run r16) but no clock sink changes in an ECO
+that uses one.
 
 Estimates
 ---------

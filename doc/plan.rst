@@ -516,16 +516,18 @@ cells and 162.6 um2, 0.68% of the other standard cells (within 0.5% to
 Every signal input of a module is tied to its tie cell's net. Outputs stay
 open, so a spare gate draws only leakage. Gates, tie cells and tie nets are
 dont_touch, so that no repair sizes, moves or removes them. Each spare flop
-takes the clock of the registers nearest to it (114 on clk, one on hclk)
-through a clock gate (ICGx1) whose enable and test enable are tied low, one
-gate for the spare flops of each 100 um square of the core and clock: ten
-gates in the base. The flops and gates are left free for the clock tree
-builder, which builds the gated branches, but those branches never toggle.
-With the flops on the free-running clock, as first laid out (trial r16a),
-the tree gained 0.46 mW and the flops 0.11 mW, and the block drew
-60.423 mW against the 60.0 mW target. A change that uses a spare flop ties
-its gate's enable high with a spare inverter on the gate's tie net, which
-starts the clock of that square's spare flops. Spare flops are plain DFFHQN cells created after the chains were
+stands on the clock of the registers nearest to it (114 on clk, one on
+hclk), and is left free for the clock tree builder, which balances it as a
+leaf. A spare flop therefore draws clock power: in the base of run r16 the
+tree gained 0.46 mW and the flops 0.11 mW, and the block drew 60.423 mW
+against the 60.0 mW target. Putting each 100 um square's spare flops
+behind a clock gate with its enable tied low (trial r16b) stopped those
+branches, but the timer then sees the flops without a clock, which the
+placed-design check in CI refuses (``check_setup -no_clock``). The power
+target is open for the base (Geranium-PUCCH design review, release 1.3
+spare cells and ECO 2).
+
+Spare flops are plain DFFHQN cells created after the chains were
 stitched, so no spare is on a scan chain. The floorplan and scan targets
 (``make check-targets``, in CI) hold every layout to the spares' count,
 mix, area, reach, tie-off, placement, dont_touch and chains, and

@@ -13,8 +13,6 @@ set spare_kinds {
   dff DFFHQNx1_ASAP7_75t_R 1
 }
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_clock_gate ICGx1_ASAP7_75t_R
-set spare_gate_region 100.0
 set spare_pitch 25.0
 set spare_search 12.0
 set spare_gap 0.216
@@ -68,23 +66,20 @@ proc fits {y x width} {
 }
 
 # nearest legal start to a point, in rows within the search distance
-proc spare_site {px py {width 0}} {
+proc spare_site {px py} {
   global rows module_width spare_search dbu
-  if {!$width} {
-    set width $module_width
-  }
   set best {}
   set best_distance 1e30
   set reach [expr {round($spare_search * $dbu)}]
   foreach row $rows {
     lassign $row y xlo xhi orient site
     if {abs($y - $py) > $reach} continue
-    set x0 [expr {$xlo + round(double($px - $width / 2 - $xlo) / $site) * $site}]
+    set x0 [expr {$xlo + round(double($px - $module_width / 2 - $xlo) / $site) * $site}]
     for {set step 0} {$step * $site <= $reach} {incr step} {
       foreach x [list [expr {$x0 + $step * $site}] [expr {$x0 - $step * $site}]] {
-        if {$x < $xlo || $x + $width > $xhi} continue
-        if {![fits $y $x $width]} continue
-        set dx [expr {$x + $width / 2 - $px}]
+        if {$x < $xlo || $x + $module_width > $xhi} continue
+        if {![fits $y $x $module_width]} continue
+        set dx [expr {$x + $module_width / 2 - $px}]
         set dy [expr {$y - $py}]
         set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
         if {$distance < $best_distance} {
@@ -170,7 +165,6 @@ for {set py [expr {$core_ylo + $pitch}]} {$py < $core_yhi} {incr py $pitch} {
 
 # modules
 set tie_master [$db findMaster $spare_tie]
-set gate_pitch [expr {round($spare_gate_region * $dbu)}]
 set report [open $::env(REPORTS)/3_3_spares.rpt w]
 puts $report "module x y orient clock grid"
 set number 0
@@ -208,9 +202,6 @@ foreach point $points {
       # gates keep their type and size for the change; the flop stays free for the clock tree
       if {$kind ne "dff"} {
         $inst setDoNotTouch 1
-      } else {
-        set group "$clock,[expr {($x - $core_xlo) / $gate_pitch}],[expr {($y - $core_ylo) / $gate_pitch}]"
-        lappend gated($group) $inst
       }
     }
   }
@@ -225,56 +216,5 @@ foreach point $points {
   puts $report [format "%s %.3f %.3f %s %s %s" $module [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
     $orient $clock $grid]
 }
-# spare flop clocks
-# Each region's spare flops hang on a clock gate whose enable is tied low, so their clock tree
-# is built but never toggles. A change that uses a spare flop ties its gate's enable high.
-set gate_master [$db findMaster $spare_clock_gate]
-set gate_width [expr {[$gate_master getWidth] + round($spare_gap * $dbu) + [$tie_master getWidth]}]
-set gates 0
-foreach group [lsort [array names gated]] {
-  set clock [lindex [split $group ,] 0]
-  set sx 0
-  set sy 0
-  foreach inst $gated($group) {
-    lassign [$inst getLocation] x y
-    incr sx $x
-    incr sy $y
-  }
-  set count [llength $gated($group)]
-  set site [spare_site [expr {$sx / $count}] [expr {$sy / $count}] $gate_width]
-  if {![llength $site]} {
-    error "spares: no site for the clock gate of $group"
-  }
-  lassign $site x y orient
-  set name [format "sparegate%02d" $gates]
-  incr gates
-  set gate [odb::dbInst_create $block $gate_master $name]
-  $gate setOrient $orient
-  $gate setLocation $x $y
-  $gate setPlacementStatus FIRM
-  set tie [odb::dbInst_create $block $tie_master ${name}_tielo]
-  $tie setOrient $orient
-  $tie setLocation [expr {$x + [$gate_master getWidth] + round($spare_gap * $dbu)}] $y
-  $tie setPlacementStatus FIRM
-  set tie_net [odb::dbNet_create $block ${name}_tie]
-  set gated_net [odb::dbNet_create $block ${name}_clock]
-  [$tie findITerm L] connect $tie_net
-  [$gate findITerm ENA] connect $tie_net
-  [$gate findITerm SE] connect $tie_net
-  [$gate findITerm CLK] connect [$block findNet $clock]
-  [$gate findITerm GCLK] connect $gated_net
-  foreach inst $gated($group) {
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $gated_net
-  }
-  $tie setDoNotTouch 1
-  $tie_net setDoNotTouch 1
-  lappend taken($y) [list $x [expr {$x + $gate_width}]]
-  puts $report [format "%s %.3f %.3f %s %s gate of %d flops" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
-    $orient $clock $count]
-}
-
 close $report
-puts "spares: $gates clock gates for the spare flops"
 puts "spares: $number modules, [llength $points] grid points, $skipped without a site, module [expr {double($module_width) / $dbu}] um wide"

@@ -325,9 +325,11 @@ $(RESULTS)/$(CHECK_STAGE).facts.tsv: $(RESULTS)/$(CHECK_STAGE).odb flow/dump_lay
 	CHECK_STAGE=$(CHECK_STAGE) $(TIMEOUT) $(PNR_RUN) -log $(REPORTS)/$(CHECK_STAGE).facts.log flow/dump_layout.tcl > /dev/null \
 	  || (tail -20 $(REPORTS)/$(CHECK_STAGE).facts.log; exit 1)
 
+# the standard-cell area target without the spares (Geranium-PUCCH specification, Release 1.3 targets)
+CELL_AREA_MAX := 25200
 check-targets: $(RESULTS)/$(CHECK_STAGE).facts.tsv flow/check_targets.py flow/spares.tcl
 	$(PYTHON) flow/check_targets.py $< --summary $(REPORTS)/2_1_floorplan.json --spares flow/spares.tcl \
-	  $(if $(SPARES_USED),--used $(SPARES_USED)) \
+	  $(if $(SPARES_USED),--used $(SPARES_USED)) $(if $(filter 6_final,$(CHECK_STAGE)),--area-max $(CELL_AREA_MAX)) \
 	  $(if $(filter 6_final,$(CHECK_STAGE)),--def $(RESULTS)/6_final.def) > $(REPORTS)/$(CHECK_STAGE).targets.rpt; \
 	  status=$$?; cat $(REPORTS)/$(CHECK_STAGE).targets.rpt; exit $$status
 

@@ -303,7 +303,7 @@ def uncovered(xs, y, centers, heights):
     return missed
 
 
-def check_spares(report, facts, core, spares_script, netlist, used=frozenset()):
+def check_spares(report, facts, core, spares_script, netlist, used=frozenset(), area_max=None):
     try:
         mix, tie_master = spare_mix(spares_script)
     except (OSError, ValueError) as error:
@@ -368,6 +368,9 @@ def check_spares(report, facts, core, spares_script, netlist, used=frozenset()):
                 f"with the masters of {spares_script}" if not problems else examples(problems))
 
     # area
+    if area_max is not None:
+        report.item("cell area", base <= area_max, f"{base:.0f} um2 of standard cells without the spares, "
+                    f"at most {area_max:.0f} um2")
     spare_area = sum((b[2] - b[0]) * (b[3] - b[1]) for master, status, b, connections in cells.values())
     share = spare_area / base if base else 0.0
     report.item("spare area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
@@ -509,6 +512,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="routed DEF, for the signal layers")
     parser.add_argument("--spares", default="flow/spares.tcl", help="spare module script, for its mix")
     parser.add_argument("--used", help="spare cells that an ECO has taken, one per line")
+    parser.add_argument("--area-max", type=float, help="standard-cell area without the spares, um2")
     args = parser.parse_args()
     report = Report()
     try:
@@ -523,7 +527,7 @@ def main():
         netlist = check_chains(report, facts)
         check_layers(report, facts, pathlib.Path(args.settings).read_text(), args.def_file)
         used = frozenset(pathlib.Path(args.used).read_text().split()) if args.used else frozenset()
-        check_spares(report, facts, core, args.spares, netlist, used)
+        check_spares(report, facts, core, args.spares, netlist, used, args.area_max)
     except (OSError, KeyError, IndexError, ValueError) as error:
         report.item("facts", False, f"could not be judged: {error!r}")
     print(f"targets: {report.failed} failed")

@@ -408,18 +408,19 @@ hclk   151.5 to 161.0 ps     93.4 to 100.3 ps
 Release 1.3 is a new layout of release 1.2's sources with spare cells
 (Geranium-PUCCH physical and clocking plan, Spare cells), and ECO 2 on it
 in metal alone. Its views are those of the ECO 2 layout. The figures below
-come from ``make handoff`` on the working checkout's layouts of run r16:
+come from ``make handoff`` on the working checkout's layouts of run r16
+(trial r16a, the final flow):
 every check of both view sets passed, and the ECO's LEF equals the base's,
 which equals release 1.1's pin for pin (427 pins and the size). The SDC
 files of the ECO name these reference registers:
 
-=====  ===============================================================  ===========================================================
-Clock  Reference pin at SS (release 1.3)                                Reference pin at FF (release 1.3)
-=====  ===============================================================  ===========================================================
-clk    ``u_transform.g_multiplier[0].u_multiplier.product_imag[23]``    ``u_transform.g_bank[1].g_row[15].fill_entry[40]$_DFF_P_``
-       ``$_DFF_P_/CLK``                                                 ``/CLK``
-hclk   ``u_desc_fifo.storage[1][364]$_DFFE_PP_/CLK``                    ``u_desc_fifo.storage[1][123]$_DFFE_PP_/CLK``
-=====  ===============================================================  ===========================================================
+=====  ========================================================  ====================================================
+Clock  Reference pin at SS (release 1.3)                         Reference pin at FF (release 1.3)
+=====  ========================================================  ====================================================
+clk    ``u_transform.g_bank[1].g_row[15].engine_entry[7]``       ``u_dmrs.u_multiplier.product_real[11]$_DFF_P_``
+       ``$_DFF_P_/CLK``                                          ``/CLK``
+hclk   ``u_desc_fifo.storage[1][52]$_DFFE_PP_/CLK``              ``u_desc_fifo.storage[1][355]$_DFFE_PP_/CLK``
+=====  ========================================================  ====================================================
 
 ECO 2 changes these masks between the base and the ECO, and no other:
 

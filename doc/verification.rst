@@ -291,6 +291,28 @@ and the busy flags unchanged and STATUS[6] set:
 The resets run of release 1.1 fails on the release 1.0 RTL at the first
 refused push.
 
+DMRS pairs (ECO 2, release 1.3). The ECO's bench patch (``eco/bench.patch``)
+appends to the resets run, after the cases above:
+
+* the 17 allowed format 3 pairs accepted, and six format 2 descriptors with
+  DMRS field 1, 2 or 4 on 1 or 2 symbols,
+* the 16 refused pairs (DMRS 1 on 5 to 14 symbols, DMRS 4 on 4 to 9), each
+  after hresetn behind an accepted push, with ERROR, STATUS[1:0] unchanged,
+  STATUS[6] set and the map not busy,
+* word 1 written back to back with the push, moving a refused pair to an
+  allowed one and back,
+* a refused push while an occasion streams and another is queued, followed
+  by the corrected push, whose occasion decodes against the model,
+* rst_n alone keeping STATUS[6] and hresetn clearing it.
+
+The patch also moves the 29 descriptors of seven runs that carried pairs
+the change refuses to DMRS 2 (one case from 5 to 6 symbols, to keep its
+code length and puncturing), and gives the testbench a ``+cases`` folder,
+because sign-off runs the bench from the project's root. With both ECO
+patches the 12 runs and the four-state run pass. The bench patch alone on
+the release RTL fails the resets run at the first refused pair, and every
+other run passes.
+
 Running
 -------
 

@@ -22,3 +22,4 @@ r12,2026-12-24,538a099,release 1.1 (make signoff of both configurations and sign
 r13,2026-12-24,fe7160c,release 1.2 trial of the whole flow and make signoff on the working checkout (electrical and record failed),0.040,0.000,0.007,-,0,154548,25049,r14_release_1_2.rst
 r14,2026-12-24,ac39a32,release 1.2 (make signoff-record and make handoff on a clean checkout; --release not made),0.035,0.000,0.008,0,0,154393,24990,r14_release_1_2.rst
 r15,2026-12-25,eb2ad15,release 1.2 (make signoff comparing with the record; make handoff and signoff run --release on a clean checkout),0.035,0.000,0.008,0,0,154393,24990,r15_release_1_2.rst
+r16,2026-12-25,ff2387a,release 1.3 trials (base with spares and ECO 2 in the working checkout; no whole sign-off passed; power open; timing of trial r16b and cells and area of r16a),0.043,0.000,0.008,0,0,156137,25206,r16_release_1_3_trial.rst

@@ -243,9 +243,10 @@ with metric 0. At every leaf:
 
 * Frozen: u = 0 on every path.
 * PC: the path's PC register rotates first (``y = {y0, y4, y3, y2, y1}``,
-  y0 moving to the top), then u = y0 and y0 becomes 0. The register rotates
-  in the same way at every leaf, and at an information leaf y0 becomes
-  y0 xor u after the decision.
+  y0 moving to the top), then u = y0, and y0 is left as it is
+  (3GPP TS 38.212, clause 5.3.1.2). The register rotates in the same way
+  at every leaf, and only at an information leaf y0 becomes y0 xor u after
+  the decision.
 * Frozen and PC leaves keep every path in its slot, with
   ``metric = min(255, metric + pen(u))``.
 * Information leaf: the sixteen candidates c = 2 slot + u carry

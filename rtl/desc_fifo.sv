@@ -14,6 +14,7 @@ module desc_fifo (
   input  logic         rst,
   input  logic         hresetn,
   output logic [1:0]   dq_count,
+  output logic         dq_open,
   output logic [415:0] dq_entry0,
   output logic [415:0] dq_entry1,
   input  logic         dq_pop
@@ -135,6 +136,12 @@ module desc_fifo (
   );
 
   assign read_clear = rst || !ahb_running;
+
+  // The pointers clear at the clk edge after read_clear rises, so dq_count
+  // still shows the queue in the cycle before. A handshake registered at
+  // that edge is offered only while dq_open is high: one offered earlier
+  // is taken while the queue still holds its descriptor.
+  assign dq_open = !read_clear;
 
   sync_2ff #(
     .WIDTH (2)

@@ -119,6 +119,7 @@ module geranium_pucch (
   );
 
   logic [1:0]   dq_count;
+  logic         dq_open;
   logic [415:0] dq_entry0;
   logic [415:0] dq_entry1;
   logic         dq_pop;
@@ -139,6 +140,7 @@ module geranium_pucch (
     .rst(rst),
     .hresetn(hresetn),
     .dq_count(dq_count),
+    .dq_open(dq_open),
     .dq_entry0(dq_entry0),
     .dq_entry1(dq_entry1),
     .dq_pop(dq_pop)
@@ -213,6 +215,7 @@ module geranium_pucch (
     .mx_prb(mx_prb),
     .mx_last(mx_last),
     .dq_count(dq_count),
+    .dq_open(dq_open),
     .dq_entry0(dq_entry0),
     .dq_entry1(dq_entry1),
     .dq_pop(dq_pop),

@@ -13,6 +13,7 @@ module ingress (
   input  logic [7:0]   mx_prb,
   input  logic         mx_last,
   input  logic [1:0]   dq_count,
+  input  logic         dq_open,
   input  logic [415:0] dq_entry0,
   // the second entry is read only for its matrices and code map
   /* verilator lint_off UNUSEDSIGNAL */
@@ -210,7 +211,7 @@ module ingress (
 
   assign re_transfer = re_valid && re_ready;
   assign tag_match = re_tag == head_tag;
-  assign start_ok = dq_count != 2'd0 && head_complete && estimating_count != 2'd2 && core_count != 4'd8;
+  assign start_ok = dq_open && dq_count != 2'd0 && head_complete && estimating_count != 2'd2 && core_count != 4'd8;
   assign start = re_transfer && first_waiting && dq_count != 2'd0;
   assign forward = start || (re_transfer && receiving);
   assign last_re = re_transfer && receiving && re_index == occasion_last;
@@ -227,7 +228,7 @@ module ingress (
   // cannot follow it combinationally
   always_comb begin
     if (!receiving) begin
-      beat_ok = !re_first || (dq_count != 2'd0 && (!tag_match || (first_waiting && fe_ready)));
+      beat_ok = !re_first || (dq_open && dq_count != 2'd0 && (!tag_match || (first_waiting && fe_ready)));
     end else if (re_index == occasion_last) begin
       beat_ok = admit_ok && fe_ready;
     end else if (re_index == occasion_dmrs) begin
@@ -479,7 +480,7 @@ module ingress (
       map_used[next_map] = 1'b1;
     end
     for (int slot = 0; slot < 8; slot++) begin
-      if (4'(3'(slot) - core_read) < core_count) begin
+      if (4'(3'(3'(slot) - core_read)) < core_count) begin
         map_used[core_map[slot]] = 1'b1;
       end
     end
@@ -545,7 +546,7 @@ module ingress (
 
   always_comb begin
     case (matrix_state)
-      MATRIX_LOW: matrix_ok = mx_last || target_exists && !conflict;
+      MATRIX_LOW: matrix_ok = mx_last || dq_open && target_exists && !conflict;
       MATRIX_HIGH: matrix_ok = 1'b1;
       default: matrix_ok = 1'b0;
     endcase

@@ -55,7 +55,6 @@ module polar_metric (
   logic next_active [8];
   logic [10:0] crc_view [8];
   logic [4:0] parity_view [8];
-  logic decision_pc;
   logic normalise;
 
   assign info = !leaf_frozen && !leaf_pc;
@@ -103,7 +102,7 @@ module polar_metric (
       candidate_u[2 * p] = negative[p];
       candidate_u[2 * p + 1] = !negative[p];
       rotated[p] = {parity_view[p][0], parity_view[p][4:1]};
-      kept[p] = 1'(leaf_pc & rotated[p][0]) ^ negative[p];
+      kept[p] = 1'(leaf_pc & !leaf_frozen & rotated[p][0]) ^ negative[p];
     end
   end
 
@@ -259,11 +258,9 @@ module polar_metric (
     if (rst) begin
       decision_valid <= 1'b0;
       decision_info <= 1'b0;
-      decision_pc <= 1'b0;
     end else begin
       decision_valid <= leaf;
       decision_info <= leaf && info;
-      decision_pc <= leaf && leaf_pc && !leaf_frozen;
     end
   end
 
@@ -288,7 +285,7 @@ module polar_metric (
         parity_view[k] = {parity_turned[4:1], parity_turned[0] ^ decision_u[k]};
       end else begin
         crc_view[k] = crc_in;
-        parity_view[k] = {parity_turned[4:1], parity_turned[0] & !decision_pc};
+        parity_view[k] = parity_turned;
       end
     end
   end

@@ -102,7 +102,6 @@ def encode(payload, n, frozen, pc):
             bit = 0
         elif kind == "pc":
             bit = register & 1
-            register &= ~1
         else:
             bit = next(source)
             register ^= bit
@@ -217,7 +216,6 @@ class _Decoder:
             for slot, path in enumerate(self.paths):
                 if kind == "pc":
                     u = path.pc & 1
-                    path.pc &= ~1
                 else:
                     u = 0
                 path.metric = min(METRIC_MAX, path.metric + penalty(lambdas[slot], u))

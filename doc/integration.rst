@@ -263,10 +263,12 @@ only by ``rst_n``, and STATUS[6] (desc_error) only by ``hresetn``.
 
 After ``hresetn`` alone, queued descriptors are lost, but occasions already
 received or decoding finish and report. Every map reads busy until the core
-is idle (STATUS[3]), so software waits for that before it writes a code
-map, and then pushes the lost descriptors again. REs that the front end
-sends for a lost descriptor are dropped by the tag check and set
-STATUS[5]. The first AHB transfer after ``hresetn`` is released is taken
+is idle (STATUS[3]) and for a few hclk cycles after, so software waits until the map's flag in
+STATUS[31:16] reads 0 before it writes the map, and then pushes the lost
+descriptors again. REs that the front end sends for a lost descriptor are
+dropped by the tag check and set STATUS[5]. The matrix source sends no
+matrix of a lost descriptor, but it finishes a matrix whose first beat was
+taken. The first AHB transfer after ``hresetn`` is released is taken
 with wait states (``hreadyout`` low) until the block's own reset has ended,
 so the master must accept wait states on it.
 

@@ -44,7 +44,7 @@ scan_out           out    16      scan chain outputs, added by the flow
 =================  =====  ======  ======================================================
 
 All outputs come from registers. The report outputs other than rpt_valid
-hold their values until the next report.
+hold their values until the next report or until rst_n clears them.
 
 Streams
 -------
@@ -64,18 +64,22 @@ arrives with no descriptor queued, re_ready stays low until one is. When
 re_tag differs from that descriptor's tag, the block accepts and drops REs
 up to the next re_first, keeps the descriptor, and sets STATUS.re_error. REs
 that arrive without a started occasion (no re_first) are dropped the same
-way. re_last on any RE other than the occasion's counted last one, or
-missing from it, sets STATUS.re_error and changes nothing else.
+way. re_first on an RE inside an occasion, and re_last on any RE other than
+the occasion's counted last one or missing from it, set STATUS.re_error and
+change nothing else.
 
 Matrix stream. A matrix is two beats, mx_last = 0 then 1, with the same
-mx_prb. The 192-bit matrix word holds d0, d1, d2, d3 at bits 11:0 to
-47:36, then the real and imaginary parts of w10, w20, w21, w30, w31 and w32
-in 12-bit fields from bit 48 upward (real first). Matrices belong to
-descriptors with the new_matrices flag, in queue order, nPRB matrices each.
-A matrix is held (mx_ready low) while no queued descriptor is waiting for
-matrices, or while an earlier occasion that has not finished its channel
-estimate uses the same PRB. An occasion whose descriptor announces
-matrices starts (accepts its first RE) only after all of them are written.
+mx_prb. After a reset the source sends no matrix of a lost descriptor;
+after hresetn alone it still finishes a matrix whose first beat was taken.
+The 192-bit matrix word holds d0, d1, d2, d3 at bits 11:0 to 47:36, then
+the real and imaginary parts of w10, w20, w21, w30, w31 and w32 in 12-bit
+fields from bit 48 upward (real first). Matrices belong to descriptors with
+the new_matrices flag, in queue order, nPRB matrices each, in any PRB
+order, each of the descriptor's PRBs once. A matrix is held (mx_ready low)
+while no queued descriptor is waiting for matrices, or while an earlier
+occasion that has not finished its channel estimate uses the same PRB. An
+occasion whose descriptor announces matrices starts (accepts its first RE)
+only after all of them are written.
 
 Reports. rpt_valid is asserted for one cycle, exactly L cycles after the
 occasion's last RE was transferred (doc/specification.rst, schedule and
@@ -88,18 +92,22 @@ AHB-Lite slave
 The slave supports single 32-bit transfers (hsize = 2). hburst and hprot
 are ignored. Any other size, an unmapped address, and the cases marked
 below get a two-cycle ERROR response. Other transfers complete with a
-zero-wait OKAY, with two exceptions: a CMAP_WRITE always takes one wait
-state, because its map number arrives in the data phase and the busy check
-is registered, and the first transfer after hresetn is released is
-extended (see Resets).
+zero-wait OKAY, with two exceptions: a CMAP_WRITE that is not refused at
+once, for its size, for the core reset or for a pending code-map transfer,
+takes one wait state before its OKAY, or before the ERROR for a busy map,
+because its map number arrives in the data phase and the busy check is
+registered, and the first transfer after hresetn is released is extended
+(see Resets).
 
 =======  ============  ====  =====================================================================
 Offset   Name          Type  Function
 =======  ============  ====  =====================================================================
 0x000    ID            RO    0x47505543
-0x004    STATUS        RO    [1:0] descriptors queued; [2] core in reset; [3] core idle;
-                             [4] code-map transfer pending; [5] re_error (sticky until rst_n);
-                             [6] desc_error (sticky until hresetn); [31:16] code map busy flags
+0x004    STATUS        RO    [1:0] descriptors queued; [2] core in reset; [3] core idle (no
+                             occasion being received or in the core; queued descriptors do not
+                             count); [4] code-map transfer pending; [5] re_error (sticky until
+                             rst_n); [6] desc_error (sticky until hresetn); [31:16] code map busy
+                             flags
 0x040    DESC0..12     RW    descriptor words 0 to 12 of the next queue slot (0x040 + 4w)
 0x080    DESC_PUSH     WO    queues the descriptor (any write data)
 0x100    CMAP0..7      RW    code-map word staging, bits 32i+31:32i at 0x100 + 4i
@@ -245,14 +253,18 @@ Reset                Effect
 rst_n alone          Every occasion in the core is lost without a report. The descriptor queue
                      is emptied on both sides. A pending code-map transfer is dropped and
                      STATUS[4] falls. Every code map becomes free. re_ready and mx_ready are low
-                     during the reset and for 4 clk cycles after. DESC_PUSH and CMAP_WRITE get
-                     ERROR while the core is in reset (STATUS[2]). STATUS[6] is kept.
+                     from the third clk edge after rst_n falls until 4 clk cycles after it
+                     rises; a report due before that edge is still sent. DESC_PUSH and
+                     CMAP_WRITE get ERROR while the core is in reset (STATUS[2]). STATUS[6] is
+                     kept.
 hresetn alone        The descriptor queue is emptied on both sides and queued descriptors are
                      lost; occasions already being received or decoded finish and report.
                      The register staging is not cleared. All code maps read busy until the
-                     core reports idle (STATUS[3]). A pending code-map transfer is either
-                     written whole or dropped. STATUS[6] is cleared.
-both                 As rst_n, and the AHB side starts empty. STATUS[6] is cleared.
+                     core reports idle (STATUS[3]) and for a few hclk cycles after; a map may
+                     be written once its own flag in STATUS[31:16] reads 0. A pending code-map
+                     transfer is either written whole or dropped. STATUS[6] is cleared.
+both                 As rst_n, except that the code maps read busy as after hresetn alone, and
+                     the AHB side starts empty. STATUS[6] is cleared.
 ===================  ==========================================================================
 
 After either reset the next queue slot is slot 0, whose words are those

@@ -350,6 +350,22 @@ its first data RE and returns it when the copy or the Reed-Muller read
 ends. While a format 3 tail is in progress the next occasion's DMRS REs are
 accepted and its data REs wait.
 
+The other REs of an occasion wait only for the causes below. Each wait is
+counted beyond the five-cycle spacing of the RE stream.
+
+=====================================  ======================  =====================================
+Cause                                  REs held                Longest wait
+=====================================  ======================  =====================================
+front-end tail of the previous         the first data RE       that occasion's Tf less 5 (D + 1)
+occasion                                                       for D DMRS REs: 335 cycles after
+                                                               format 3, 39 after format 2
+weights of a PRB, either format        the first data REs of   36 cycles
+                                       the PRB
+channel copy of the previous           data REs                85 cycles after a format 2
+occasion                                                       occasion of N = 512, at most 85
+                                                               after format 3
+=====================================  ======================  =====================================
+
 Throughput
 ----------
 

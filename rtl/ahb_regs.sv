@@ -304,8 +304,8 @@ module ahb_regs (
     end
   end
 
-  // A CMAP_WRITE always takes one wait state, because its map number arrives
-  // with the data and the busy check must be registered before the response.
+  // A CMAP_WRITE that is not refused at once takes one wait state, because its map
+  // number arrives with the data and the busy check must be registered before the response.
   assign hreadyout = ready;
   assign hresp = response;
 

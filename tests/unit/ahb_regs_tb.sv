@@ -41,6 +41,7 @@ module ahb_regs_tb;
   logic [1:0] desc_count;
   logic [15:0] desc_maps;
   logic [415:0] desc_slot;
+  logic [63:0] desc_next;
   logic stage_write;
   logic [2:0] stage_index;
   logic cmap_request;
@@ -48,6 +49,7 @@ module ahb_regs_tb;
   logic [255:0] stage_data;
 
   logic [1:0] dq_count;
+  logic dq_open;
   logic [415:0] dq_entry0;
   logic [415:0] dq_entry1;
   logic dq_pop;
@@ -102,6 +104,7 @@ module ahb_regs_tb;
     .desc_count   (desc_count),
     .desc_maps    (desc_maps),
     .desc_slot    (desc_slot),
+    .desc_next    (desc_next),
     .stage_write  (stage_write),
     .stage_index  (stage_index),
     .cmap_request (cmap_request),
@@ -120,10 +123,12 @@ module ahb_regs_tb;
     .desc_count (desc_count),
     .desc_maps  (desc_maps),
     .desc_slot  (desc_slot),
+    .desc_next  (desc_next),
     .clk        (clk),
     .rst        (rst),
     .hresetn    (hresetn),
     .dq_count   (dq_count),
+    .dq_open    (dq_open),
     .dq_entry0  (dq_entry0),
     .dq_entry1  (dq_entry1),
     .dq_pop     (dq_pop)
@@ -186,7 +191,7 @@ module ahb_regs_tb;
   logic [1:0] last_cm_word;
   logic [255:0] last_cm_data;
 
-  assign dq_pop = pop_allowed && dq_count != 2'd0;
+  assign dq_pop = pop_allowed && dq_open && dq_count != 2'd0;
 
   always @(posedge clk) begin
     logic [15:0] flags;
@@ -399,8 +404,12 @@ module ahb_regs_tb;
   function automatic logic [31:0] descriptor_word(input int seq, input int word, input int map);
     logic [31:0] value;
     value = 32'(seq) * 32'h7feb352d ^ 32'(word) * 32'h846ca68b;
+    // words 0 and 1 stay inside the ranges that a push checks
     if (word == 0) begin
-      value = {4'(map), 4'd0, 24'(seq)};
+      value = {4'(map), 4'd0, 8'(seq % 200), 4'(seq >> 8), 3'(1 + seq % 4), 1'b0, 8'(seq)};
+    end
+    if (word == 1) begin
+      value = {value[31:24], 2'd0, 2'(seq % 3), 4'(5 + seq % 5), 2'd0, 6'(12 + seq % 42), value[7:4], 4'(1 + seq % 2)};
     end
     return value;
   endfunction

@@ -24,6 +24,7 @@ module desc_fifo_tb;
   logic [15:0] desc_maps;
   logic [415:0] desc_slot;
   logic [1:0] dq_count;
+  logic dq_open;
   logic [415:0] dq_entry0;
   logic [415:0] dq_entry1;
   logic dq_pop;
@@ -64,6 +65,7 @@ module desc_fifo_tb;
     .rst        (rst),
     .hresetn    (hresetn),
     .dq_count   (dq_count),
+    .dq_open    (dq_open),
     .dq_entry0  (dq_entry0),
     .dq_entry1  (dq_entry1),
     .dq_pop     (dq_pop)
@@ -187,7 +189,7 @@ module desc_fifo_tb;
   int boundary = 0;
   int popped_after_settle = 0;
 
-  assign dq_pop = pop_enable && dq_count != 2'd0;
+  assign dq_pop = pop_enable && dq_open && dq_count != 2'd0;
 
   always @(posedge clk) begin
     pop_enable <= ($urandom % pop_rate) == 0;

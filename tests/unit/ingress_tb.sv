@@ -14,6 +14,7 @@ module ingress_tb;
   logic [7:0]   mx_prb = 8'd0;
   logic         mx_last = 1'b0;
   logic [1:0]   dq_count;
+  logic         dq_open;
   logic [415:0] dq_entry0;
   logic [415:0] dq_entry1;
   logic         dq_pop;
@@ -76,6 +77,7 @@ module ingress_tb;
     .mx_prb(mx_prb),
     .mx_last(mx_last),
     .dq_count(dq_count),
+    .dq_open(dq_open),
     .dq_entry0(dq_entry0),
     .dq_entry1(dq_entry1),
     .dq_pop(dq_pop),
@@ -297,6 +299,9 @@ module ingress_tb;
   bit fe_accepted = 1'b0;
   int fe_hold = 0;
   bit weights_pending;
+
+  // the queue model is cleared by the core reset alone
+  assign dq_open = !rst;
 
   // like the estimator: busy for a while after an RE, and a new occasion waits for
   // the estimate of the previous one

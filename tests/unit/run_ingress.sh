@@ -1,7 +1,7 @@
 #!/bin/sh
 set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work="$root/build/unit/ingress"
+work=${BUILD_DIR:-$root/build/unit/ingress}
 mkdir -p "$work"
 
 verilator --binary --timing --assert -j 3 -Wno-fatal --timescale 1ns/1ps \

@@ -345,7 +345,10 @@ because the phase steps 188, 282 and 24 and the quarter wave of 564 points
 are even. The table holds only the addressed entries once it is rebuilt, and
 that change then has no counterpart.
 
-``tests/survivors/run.sh`` treats the other seven. Each mutant is made again
+``tests/survivors/run.sh`` treats the other seven, under the numbers of
+that draw. The draw of run r17's sources, which moved with their edits,
+gives the sequencer's mutant 11 the number 13 and leaves the other six
+numbers as they are (``signoff run --only mutants``, 2 of 2 items passed). Each mutant is made again
 by a patch to a copy of the RTL (``tests/survivors/NN.patch``) that makes
 the same change as the sign-off's mutated netlist. The condition on which the
 mutant stays invisible is then proved, or watched in simulation by a checker

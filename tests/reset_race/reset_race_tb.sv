@@ -38,6 +38,9 @@ module reset_race_tb;
   logic [7:0] mx_prb = '0;
   logic mx_last = 1'b0;
 
+  logic first_taken = 1'b0;
+  logic matrix_sent = 1'b0;
+
   logic rpt_valid;
   logic [7:0] rpt_tag;
   logic rpt_format;
@@ -457,9 +460,14 @@ module reset_race_tb;
     if (status !== 32'h47505543) fail($sformatf("ID 0x%08h", status));
     trial_tag = desc_words[0][0][7:0];
     offer_first(0, trial_tag);
+    // join_none and flags, because a plain join does not build with split functions
+    first_taken = 1'b0;
+    matrix_sent = 1'b0;
     fork
-      wait_first();
-      push_descriptor(0, trial_tag);
+      begin
+        wait_first();
+        first_taken = 1'b1;
+      end
       begin
         for (int beat = 0; beat < 2; beat++) begin
           @(negedge clk);
@@ -471,8 +479,11 @@ module reset_race_tb;
           @(negedge clk);
           mx_valid = 1'b0;
         end
+        matrix_sent = 1'b1;
       end
-    join
+    join_none
+    push_descriptor(0, trial_tag);
+    wait (first_taken && matrix_sent);
     send_rest(0);
     repeat (latency + 20) @(negedge clk);
     if (!report_seen) fail("no report");

@@ -52,12 +52,14 @@ foreach inst [macros] {
 
 # constraints of the mode
 # An endpoint that only a reset pin reaches is bounded by its set_max_delay, which the timer does
-# not count as a constraint, so such endpoints are let pass here.
+# not count as a constraint, so such endpoints are let pass here. A spare flop's clock is tied low
+# by design (the plan's spare cells), so its clock pin is let pass as unclocked.
 read_sdc constraints/$mode.sdc
 with_output_to_variable setup { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
 foreach line [split $setup "\n"] {
   set name [string trim $line]
   if {$name eq "" || [string match Warning* $name]} continue
+  if {[regexp {^spare_m[0-9]+_dff_[0-9]+/CLK$} $name]} continue
   set object [get_pins -quiet $name]
   if {![llength $object]} {
     set object [get_ports -quiet $name]

@@ -406,7 +406,7 @@ def check_spares(report, facts, core, spares_script, netlist, used=frozenset(), 
                 else f"row points beyond {SPARE_REACH:.0f} um, " + "; ".join(problems))
 
     # tie-off
-    problems, roots, tie_nets = [], collections.Counter(), {}
+    problems, tie_nets = [], {}
     for module, cells_of in sorted(modules.items()):
         tie = f"{module}_tielo"
         outputs = [pin for pin, direction in masters[cells[tie][0]].items() if direction == "OUTPUT"] \
@@ -426,11 +426,6 @@ def check_spares(report, facts, core, spares_script, netlist, used=frozenset(), 
                 if direction != "INPUT":
                     if net is not None:
                         problems.append(("outputs on a net", f"{name}/{pin} on {net}"))
-                elif FLOP.match(master) and pin == "CLK":
-                    root = clock_root(name)
-                    roots[root] += 1
-                    if root not in ("clk", "hclk"):
-                        problems.append(("flop clocks from no clock port", f"{name}/CLK on {net or 'no net'}"))
                 elif tie_net is None or net != tie_net:
                     problems.append(("inputs off the own tie net", f"{name}/{pin} on {net or 'no net'}"))
                 else:
@@ -443,8 +438,8 @@ def check_spares(report, facts, core, spares_script, netlist, used=frozenset(), 
     problems += [("cells in use that are no spares", name) for name in unknown]
     in_use = f", {len(used)} in use by an ECO and not judged" if used else ""
     report.item("spare tie-off", not problems,
-                f"gate inputs and flop D on the own module's tie net, outputs open, flop clocks from clk "
-                f"({roots['clk']}) or hclk ({roots['hclk']}){in_use}" if not problems else examples(problems))
+                f"every input, flop clocks too, on the own module's tie net, outputs open{in_use}"
+                if not problems else examples(problems))
 
     # placement
     problems = []
@@ -472,11 +467,11 @@ def check_spares(report, facts, core, spares_script, netlist, used=frozenset(), 
 
     # dont_touch
     problems = [("cells not dont_touch", name) for name in sorted(spares)
-                if not FLOP.match(cells[name][0]) and name not in used and ("cell", name) not in dont_touch]
+                if name not in used and ("cell", name) not in dont_touch]
     problems += [("tie nets not dont_touch", net) for module, net in sorted(tie_nets.items())
                  if ("net", net) not in dont_touch]
     report.item("spare dont_touch", bool(dont_touch) and not problems, "no dont_touch facts" if not dont_touch else
-                "every spare gate, tie cell and tie net is dont_touch" if not problems else examples(problems))
+                "every spare cell and tie net is dont_touch" if not problems else examples(problems))
 
 
 def check_layers(report, facts, settings, def_file):

@@ -16,10 +16,12 @@ foreach inst [macros] {
 
 # clock tree
 # Clock wires are priced on M5, which has well under half the resistance per um of the default
-# estimate, and the tree is built of LVT buffers up to x12.
+# estimate, and the tree is built of LVT buffers up to x12. A leaf takes up to 40 registers within
+# 50 um: against 24 within 40 um that took the tree from 2,150 to 1,367 buffers and its workload
+# power from 7.72 to 6.52 mW (run r17), which keeps the block under its power target.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$::env(CTS_TOOL_ARGS)
+  -sink_clustering_size 40 -sink_clustering_max_diameter 50 {*}$::env(CTS_TOOL_ARGS)
 
 # srams back behind the leaf of the nearest register of their own clock
 # A leaf is taken only behind the same clock gate as the SRAM's own clock, or behind none when the

@@ -190,19 +190,14 @@ foreach point $points {
       $inst setLocation $cursor $y
       $inst setPlacementStatus FIRM
       set cursor [expr {$cursor + [$master getWidth] + round($spare_gap * $dbu)}]
+      # The flop's clock is tied low with its inputs, so that it draws no clock power and the
+      # tree builder never sees it. A change that takes it joins it to a leaf net of $clock.
       foreach pin [$inst getITerms] {
-        set type [[$pin getMTerm] getSigType]
-        if {![$pin isInputSignal]} continue
-        if {$type eq "CLOCK"} {
-          $pin connect [$block findNet $clock]
-        } elseif {$type eq "SIGNAL"} {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getSigType] in {SIGNAL CLOCK}} {
           $pin connect $tie_net
         }
       }
-      # gates keep their type and size for the change; the flop stays free for the clock tree
-      if {$kind ne "dff"} {
-        $inst setDoNotTouch 1
-      }
+      $inst setDoNotTouch 1
     }
   }
   set tie [odb::dbInst_create $block $tie_master ${module}_tielo]

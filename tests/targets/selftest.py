@@ -133,6 +133,15 @@ def flop_on_chain(facts):
     return f"{name} made a scan flop ahead of {target}", edited(facts, changes)
 
 
+def flop_clocked(facts):
+    name = facts.first(facts.module(0.75), "dff")
+    clock = next(pins["CLK"] for scan, index in facts.cells.items() if "\tSDFH" in facts.lines[index]
+                 for fields, pins in [facts.cell(scan)] if "CLK" in pins)
+    fields, pins = facts.cell(name)
+    pins["CLK"] = clock
+    return f"{name}/CLK on the clock net {clock}", edited(facts, {name: (fields, pins)})
+
+
 def touch_lifted(facts):
     name = facts.first(facts.module(0.8), "xor2")
     line = f"dont_touch\tcell\t{name}"
@@ -166,6 +175,7 @@ SPOILS = [
     (half_deleted, "spare area"),
     (modules_moved, "spare reach"),
     (flop_on_chain, "spare chains"),
+    (flop_clocked, "spare tie-off"),
     (touch_lifted, "spare dont_touch"),
     (module_unplaced, "spare placement"),
     (plain_flop, "scan flops"),

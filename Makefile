@@ -284,6 +284,11 @@ own-bench:
 survivors:
 	SIM_RUN="$(SIM_RUN)" tests/survivors/run.sh
 
+# the survivors' checkers and proofs, and the proof of the range check's full-queue guard, on the sources
+.PHONY: eco-survivors
+eco-survivors:
+	@status=0; $(MAKE) --no-print-directory survivors || status=1; tests/eco/run.sh || status=1; exit $$status
+
 # the sign-off's workload power by group (clock network, registers, combinational, macros)
 POWER_LIMIT_MW := 60.0
 own-power: scripts/power_groups.py
@@ -352,4 +357,11 @@ clean:
 FORCE:
 
 include flow/handoff.mk
-include flow/eco.mk
+
+# ECO stage
+# eco/ holds ECO 2, a metal-only change on the spare cells of an earlier base, which
+# flow/eco.mk builds from the sources and layout of commit 4f24d1d. Its rules are not part
+# of this layout's build.
+.PHONY: eco
+eco:
+	@echo "eco: eco/ holds ECO 2 for the base of commit 4f24d1d; check that commit out and run make eco there"; exit 1

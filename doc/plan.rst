@@ -272,6 +272,11 @@ buffer of its own, and are not given a tree of their own, because a separate
 macro tree spreads their arrival times against the flops that read them and
 costs hold buffers.
 
+Each leaf buffer drives up to 40 registers within 50 um. In run r17 that
+gave 1,367 tree buffers and 6.52 mW of clock network power in the
+workload, where leaves of 24 registers within 40 um gave 2,150 buffers and
+7.72 mW, which broke the power target.
+
 Each macro's clock arrival is planned from its own paths. Every macro input
 needs 50 ps of hold at every corner, while the registers that drive it are
 clocked from the same leaves and change about one clock-to-output (25 to
@@ -508,24 +513,23 @@ grid puts a module centre within 17.7 um of every point, and a cell of
 each kind lies at most 4 um from its module's centre, so every row point
 is within 25 um of every kind with margin for points that fall on a macro.
 
-The base layout of release 1.3 has 96 modules on the grid, 19 at control
-clusters and 8 grid points on macros without a module: 115 modules, 1,610
-cells and 162.6 um2, 0.68% of the other standard cells (within 0.5% to
-1.5%). Its worst row point is 22.2 um from the nearest spare flop.
+The layout of run r17 has 96 modules on the grid, 29 at control clusters
+and 9 grid points on macros without a module: 125 modules, 1,750 cells and
+176.8 um2, 0.74% of the other standard cells after placement (within 0.5%
+to 1.5%). Its worst row point is 22.1 um from the nearest spare flop.
 
-Every signal input of a module is tied to its tie cell's net. Outputs stay
-open, so a spare gate draws only leakage. Gates, tie cells and tie nets are
-dont_touch, so that no repair sizes, moves or removes them. Each spare flop
-stands on the clock of the registers nearest to it (114 on clk, one on
-hclk), and is left free for the clock tree builder, which balances it as a
-leaf. A spare flop therefore draws clock power: in the base of run r16 the
-tree gained 0.46 mW and the flops 0.11 mW, and the block drew 60.423 mW
-against the 60.0 mW target. Putting each 100 um square's spare flops
-behind a clock gate with its enable tied low (trial r16b) stopped those
-branches, but the timer then sees the flops without a clock, which the
-placed-design check in CI refuses (``check_setup -no_clock``). The power
-target is open for the base (Geranium-PUCCH design review, release 1.3
-spare cells and ECO 2).
+Every input of a module, the spare flop's clock included, is tied to its
+tie cell's net, and outputs stay open, so a spare draws only leakage. Every
+spare cell, tie cell and tie net is dont_touch, so that no repair sizes,
+moves or removes them. A spare flop on the clock tree would draw clock power
+in every cycle: with the flops balanced as leaves, the base of run r16 drew
+0.57 mW more (0.46 mW in the tree and 0.11 mW in the flops) and missed the
+60.0 mW power target. With the clock tied low the tree builder never sees
+the flops. For each module ``flow/spares.tcl`` records the clock of the
+registers nearest to it, and a change that takes a spare flop joins its
+clock pin to the nearest leaf net of that clock, one more sink on M1 to M4.
+The placed-design check in CI lets the spare flops' clock pins pass as
+unclocked, and no other pin.
 
 Spare flops are plain DFFHQN cells created after the chains were
 stitched, so no spare is on a scan chain. The floorplan and scan targets
@@ -548,8 +552,17 @@ its own targets (Geranium-PUCCH specification, Release 1.1 change).
 
 Releases 1.0 to 1.2 have no spare cells, so ECO 1 added cells in free
 sites and changed every base layer under them. From release 1.3 the layout
-carries spare cells (Spare cells, below), and a change that fits them is
+carries spare cells (Spare cells, above), and a change that fits them is
 made in metal alone (ECO 2).
+
+A change to sources whose layout has not been released goes into the
+sources and is laid out by a new run of the flow instead. The four mends
+of run r17 (the polar decoder's PC rule and its frozen-and-PC leaves, the
+core ring's map flags, and the queue clear against registered handshakes)
+touch the eight path slots of the polar metric, the ingress and the
+descriptor queue, with a new signal between the last two, and the base
+with spare cells had not been released, so run r17 lays out the mended
+sources with spare cells from RTL.
 
 ECO 1: descriptor range check (release 1.1)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -617,8 +630,8 @@ ECO 2: DMRS count against the length (release 1.3), metal-only
 
 The change refuses a format 3 descriptor whose DMRS symbol count does not
 fit its length (Geranium-PUCCH interface specification, Descriptor ranges).
-It is made on the routed database of the release 1.3 base with spare cells
-and metal only: no cell is added, removed, moved or resized, and M5 to M7
+It is made on the routed database of the base with spare cells of commit
+4f24d1d (run r16), and runs at that commit alone (``eco/``), in metal only: no cell is added, removed, moved or resized, and M5 to M7
 and V4 to V6 keep every shape.
 
 The patch does not copy cones. It forces the symbol count that the existing

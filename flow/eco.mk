@@ -1,8 +1,7 @@
-# an ECO on the release's routed layout
-# The release's sources stay as they are. The patches in eco/ are applied to a copy, which is
-# synthesized and brought into the release's routed database by the stages below. ECO 1 (the
-# descriptor range check) last ran here in run r12 and is part of the sources since release 1.2,
-# so eco/ holds no patch until the next change.
+# an ECO on a routed base
+# The base's sources stay as they are. The patches in eco/ are applied to a copy, which is
+# synthesized and brought into the base's routed database by the stages below. ECO 2 runs on
+# the base of commit 4f24d1d, whose Makefile includes this file. The current Makefile does not.
 ECO := eco
 ECO_NAME := $(TOP)_eco
 ECO_BUILD := build/$(ECO_NAME)
@@ -36,7 +35,7 @@ ECO_SS_LIBS := $(foreach vt,$(VT_ORDER),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t
 ifneq ($(BUILD),$(ECO_BUILD))
 
 .PHONY: eco-patches eco eco-source eco-synth eco-equiv eco-signoff eco-own-checks eco-layout-checks eco-bench eco-latency eco-metal-check \
-  eco-survivors eco-except eco-except-check eco-handoff eco-handoff-selftest
+  eco-except eco-except-check eco-handoff eco-handoff-selftest
 
 $(ECO_REPORTS):
 	mkdir -p $@
@@ -185,10 +184,6 @@ eco-equiv: eco-patches $(ECO_BUILD)/equiv.pass
 # the bench on the patched copy, and the latency figures of its logs
 eco-bench: eco-patches $(ECO_DESIGN)
 	SIM_RUN="$(SIM_RUN)" $(ECO_SRC)/tests/run_bench.sh
-
-# the survivors' checkers and proofs, and the proof of the range check's full-queue guard, on the sources
-eco-survivors:
-	@status=0; $(MAKE) --no-print-directory survivors || status=1; tests/eco/run.sh || status=1; exit $$status
 
 eco-latency: eco-patches scripts/report_latency.py
 	$(PYTHON) scripts/report_latency.py --logs $(ECO_SRC)/build/tb/logs --limit 3500

@@ -437,17 +437,23 @@ Release 1.3 targets
 -------------------
 
 Release 1.3 lays out the sources of release 1.2 again with spare cells
-(Geranium-PUCCH physical and clocking plan, Spare cells), and then makes
-ECO 2 on that base in metal alone: a format 3 descriptor whose DMRS symbol
-count does not fit its length is refused (Geranium-PUCCH interface
-specification, Descriptor ranges). The hand-off views are those of the ECO 2
-layout. Both layouts are signed off against the block's limits and these
-targets:
+(Geranium-PUCCH physical and clocking plan, Spare cells). Four defects of
+release 1.2 are mended in these sources: the PC register follows 3GPP TS
+38.212 (Polar decoder), a position with both flags is frozen, a map stays
+busy while an occasion in the core names it after the core's ring of
+occasions wraps, and an RE or matrix handshake offered on the descriptor
+queue is withdrawn when hresetn clears the queue. ECO 2 refuses a format 3
+descriptor whose DMRS symbol count does not fit its length
+(Geranium-PUCCH interface specification, Descriptor ranges). It is made in
+metal alone on the base with spare cells of release 1.2's unmended
+sources, and is not part of the mended layout. Each layout is signed off
+against the block's limits and these targets:
 
 ==============================  ================================  ==================================
 Item                            Base                              ECO 2
 ==============================  ================================  ==================================
-function                        release 1.2's, bit-exact          release 1.2's plus the DMRS rule
+function                        release 1.2's with the four       release 1.2's plus the DMRS rule
+                                mends, bit-exact to the model
 latency, throughput             3,432 cycles at most, constant    unchanged
                                 per format and N; 500.00
 die, core, ports, pin sides     the abstract equal to             equal to the base's

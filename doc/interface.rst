@@ -82,8 +82,8 @@ occasion whose descriptor announces matrices starts (accepts its first RE)
 only after all of them are written.
 
 Reports. rpt_valid is asserted for one cycle, exactly L cycles after the
-occasion's last RE was transferred (doc/specification.rst, schedule and
-report latency). Reports leave in occasion order, at most one per cycle,
+occasion's last RE was transferred (Geranium-PUCCH specification, schedule
+and report latency). Reports leave in occasion order, at most one per cycle,
 and have no backpressure.
 
 AHB-Lite slave

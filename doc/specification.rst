@@ -10,8 +10,8 @@ the polar code with list decoding. The block is hardened as one flat ASAP7
 macro, ``geranium_pucch``, with nine SRAM macros, at 800 MHz at the slow
 corner.
 
-The ports, registers and descriptor are given in the interface
-specification (doc/interface.rst). This document gives the processing, its
+The ports, registers and descriptor are given in the Geranium-PUCCH
+interface specification. This document gives the processing, its
 arithmetic, the schedule that fixes the report latency, and the physical
 plan. The reference model under ``model/`` implements the arithmetic below
 exactly, and the RTL is bit-exact to it.

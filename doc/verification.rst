@@ -222,6 +222,37 @@ lists         low-SNR polar occasions chosen from the model's trace:        ever
               code length and mode whose survivors change slot
 ============  ============================================================  ===============================
 
+The sign-off bench holds the twelve runs above. Three more runs of the
+same testbench on case folders of their own, and a testbench of its own
+for a reset race, run as extra benches of the sign-off configuration
+(coverage and mutants) and in ``tests/run_bench.sh``:
+
+==============  ==========================================================  ===============================
+Run             Occasions and events                                        Passes when
+==============  ==========================================================  ===============================
+pc_rule         four format 3 occasions (2 PRBs, 10 symbols, 2 DMRS,        every report matches, with
+                N = 256, A = 12, 14, 17 and 19, PC flags at 239, 246 and     crc_ok 1 and the sent payload
+                251) whose PC bit at 246 is 1, at 25 dB
+pc_frozen       four format 2 polar occasions (4 PRBs, 2 symbols, N = 128,  both reports of each pair
+                A = 20 to 40), each sent again under a second descriptor    match the model and each other
+                whose map also flags 8 frozen positions as PC, where the    but for the tag
+                sent path's register bit is 1
+map_wrap        twenty short format 2 polar occasions back to back, maps    STATUS shows the map busy, the
+                reused after 16, with STATUS read and a CMAP_WRITE of       CMAP_WRITE gets ERROR, and the
+                another word to the map of the 9th and of the 17th          report matches the map that was
+                occasion while it is in the core                            pushed
+reset_race      a format 2 Reed-Muller occasion's first RE waits while its  either the RE waits with
+(own top)       descriptor is pushed, and hresetn falls 0 to 3 hclk cycles  re_ready low and the descriptor,
+                plus 0.05 to 1.25 ns after the push, at 8 clk phases (160   lost with the queue, is pushed
+                trials at clk 800, 500 and 333 MHz)                         again, or the occasion reports
+                                                                            at its latency; STATUS[5] stays 0
+==============  ==========================================================  ===============================
+
+The locked testbench cannot express the reset race: its reset action
+lowers hresetn only on a falling hclk edge, and its actions cannot branch
+on whether the first RE was taken, so its expected reports could not
+follow the outcome.
+
 Resets
 ------
 

@@ -116,6 +116,22 @@ static IR drop (estimate)         1.45%         -             1.20% (8.4 mV)
 wire length (um)                  1,504,830     -             1,452,630
 ================================  ============  ============  ============
 
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of commit ee421f1 (empty ``HOME``, the
+lock beside the clone, 8 layout threads, 6 sign-off jobs; 1 h 17 min,
+beside a CI run for its first 23 minutes) rebuilt the layout with the same
+DEF bytes (md5 f6e11949) and compared its figures with the committed
+record (``r17_mends/clean_signoff.txt``)::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS geranium_pucch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks failed on ``own-agreement`` alone, with the same 9.0 ps in
+shift mode at SS, so ``make signoff`` exited with status 2.
+
 Views
 -----
 

@@ -15,6 +15,10 @@ ECO_PATCH_SYNTH_RUN = $(SYNTH) $(ECO_PATCH_SYNTH_SCRIPT)
 # place and route, one Tcl stage per call
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# the place-and-route tool's own timer settings, which each of its sessions sources first
+PNR_SESSION := tools/pnr_session.tcl
+export PNR_SESSION
+
 # options of the place-and-route tool's own, added to the clock tree step
 # Its tree builder spends skew on data slack unless a bound is given. 25 ps stays inside the 30 ps by
 # which sign-off lets port registers differ from their mean clock arrival.

@@ -36,7 +36,7 @@ SYNTH_REFERENCE := $(RESULTS)/1_synth.ref.v
 export TOP RESULTS REPORTS PLATFORM_DIR THREADS RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_LIBS DONT_USE_CELLS \
   SYNTH_NETLIST SYNTH_SDC SYNTH_RULES FROZEN_PINS SYNTH_STAGES SYNTH_REFERENCE SIGNOFF_SDC_DIR PYTHON
 
-FLOW_COMMON := flow/common.tcl $(CONSTRAINTS)
+FLOW_COMMON := flow/common.tcl $(PNR_SESSION) $(CONSTRAINTS)
 STAMP = $(PYTHON) flow/stamp.py
 
 .PHONY: all synth floorplan place cts route final gds equiv ci signoff signoff-record growth survivors check-placed check-targets power-sources outline pictures versions clean docs-check FORCE
@@ -244,7 +244,7 @@ own-metric: $(REPORTS)/6_final.metric.rpt scripts/metric_loop.py
 
 # the flow's final slack in each sign-off mode and corner, one session each, against the sign-off's
 MODE_CORNERS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode).$(corner)))
-$(REPORTS)/6_final.%.slack: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/mode_timing.tcl $(CONSTRAINTS) flow/common.tcl
+$(REPORTS)/6_final.%.slack: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef scripts/mode_timing.tcl $(CONSTRAINTS) flow/common.tcl $(PNR_SESSION)
 	rm -f $@
 	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) $(TIMEOUT) $(PNR_RUN) \
 	  -log $(REPORTS)/6_final.$*.timing.log scripts/mode_timing.tcl > /dev/null \
@@ -256,8 +256,8 @@ own-agreement: scripts/slack_agreement.py
 	$(PYTHON) scripts/slack_agreement.py --signoff $(SIGNOFF_OUT)/report.json --reports $(REPORTS) \
 	  --bound $(SLACK_BOUND_PS)
 
-# The flow's timer counts the adders' output-to-output arcs that the sign-off's timer leaves out,
-# so own-agreement also fails on a negative flow slack; this shows it failing on one.
+# own-agreement also fails on a negative flow slack, whatever sign-off reads, since the flow's
+# repairs aim at its own slack; this shows it failing on one.
 own-agreement-selftest: scripts/agreement_selftest.py scripts/slack_agreement.py
 	$(PYTHON) scripts/agreement_selftest.py
 

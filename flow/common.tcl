@@ -1,3 +1,6 @@
+# the place-and-route tool's own timer settings (tools/), first in every session
+source $::env(PNR_SESSION)
+
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS)
 set reports $::env(REPORTS)

@@ -3,8 +3,7 @@
 The flow's figures come from scripts/mode_timing.tcl (reports/6_final.MODE.CORNER.slack), the
 sign-off's from its report.json. Prints a table and one PASS or FAIL line per mode and corner,
 and exits 1 if any pair differs by more than the bound, if any of the flow's slacks is negative,
-or if any figure is missing. The flow's timer counts the adders' output-to-output arcs that the
-sign-off's timer leaves out, so the flow's own slack must be met as well.
+or if any figure is missing. The flow's repairs aim at its own slack, so that must be met as well.
 """
 import argparse
 import json

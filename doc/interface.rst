@@ -51,7 +51,9 @@ Streams
 
 Both streams transfer a beat in every cycle in which valid and ready are
 high. Valid may not depend on ready, and a beat must stay unchanged while
-valid is high and ready low.
+valid is high and ready low. re_ready and mx_ready are registered from
+valid, so a beat is transferred at the earliest in the cycle after its
+valid rises.
 
 RE stream. An occasion is its DMRS REs, in time order and subcarrier
 order, then its data REs in the same order. For format 2 the DMRS REs of a
@@ -185,26 +187,11 @@ Field           Format 2                             Format 3
 nPRB            1 to 4                               1, 2 or 4
 first PRB       first PRB + nPRB at most 256         first PRB + nPRB at most 256
 symbols         1 or 2                               4 to 14
-DMRS symbols    not checked                          1, 2 or 4, to fit the symbols
+DMRS symbols    not checked                          1, 2 or 4
 A               3 to 53                              3 to 53
 log2 N          polar (A >= 12): 5 to 9              polar (A >= 12): 5 to 9
 mode            polar (A >= 12): 0, 1 or 2           polar (A >= 12): 0, 1 or 2
 ==============  ===================================  ==============================
-
-Since release 1.3 (ECO 2) a format 3 descriptor must also carry a DMRS
-symbol count that fits its length, as 3GPP TS 38.211, clause 6.4.1.3.3.2
-(DM-RS positions for PUCCH formats 3 and 4) allows it:
-
-==============  ===================
-DMRS symbols    Format 3 symbols
-==============  ===================
-1               4
-2               4 to 14
-4               10 to 14
-==============  ===================
-
-Any other pair is refused like a field out of range. Format 2 has no DMRS
-symbol field to check.
 
 For Reed-Muller payloads (A <= 11) log2 N, mode and T are not checked,
 because the Reed-Muller path does not read them. Format 3 is refused on
@@ -213,8 +200,11 @@ format, new_matrices and code map use every value of their bits. T, E,
 hshift, zshift, llrshift and words 2 to 12 are not checked: the shifts use
 every value of their bits, and E, T and the scrambling and DMRS words must
 agree with the checked fields as the specification derives them, which the
-block does not recompute. A descriptor whose fields are in range but
-disagree in that way gives an undefined report but never stops the block.
+block does not recompute. A format 3 DMRS symbol count must likewise fit
+the number of symbols as 3GPP TS 38.211, clause 6.4.1.3.3.2 allows it (1 on
+4 symbols, 2 on 4 to 14, 4 on 10 to 14), which the block does not check
+either. A descriptor whose fields are in range but disagree in any of these
+ways gives an undefined report but never stops the block.
 
 The check reads the words that the push queues, including a DESC word
 written by the transfer just before the push, whose data phase is the

@@ -629,8 +629,21 @@ ECO 2: DMRS count against the length (release 1.3), metal-only
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The change refuses a format 3 descriptor whose DMRS symbol count does not
-fit its length (Geranium-PUCCH interface specification, Descriptor ranges).
-It is made on the routed database of the base with spare cells of commit
+fit its length, as 3GPP TS 38.211, clause 6.4.1.3.3.2 (DM-RS positions for
+PUCCH formats 3 and 4) allows it:
+
+==============  ===================
+DMRS symbols    Format 3 symbols
+==============  ===================
+1               4
+2               4 to 14
+4               10 to 14
+==============  ===================
+
+Any other pair is refused like a field out of range (Geranium-PUCCH
+interface specification, Descriptor ranges): ERROR, nothing queued,
+STATUS[6] set. Format 2 has no DMRS symbol field to check. The sources from
+run r17 on do not have this rule. It is made on the routed database of the base with spare cells of commit
 4f24d1d (run r16), and runs at that commit alone (``eco/``), in metal only: no cell is added, removed, moved or resized, and M5 to M7
 and V4 to V6 keep every shape.
 

@@ -351,7 +351,9 @@ ends. While a format 3 tail is in progress the next occasion's DMRS REs are
 accepted and its data REs wait.
 
 The other REs of an occasion wait only for the causes below. Each wait is
-counted beyond the five-cycle spacing of the RE stream.
+counted beyond the five-cycle spacing of the RE stream and beyond the cycle
+by which a transfer follows the rise of re_valid, since re_ready is
+registered from it (Geranium-PUCCH interface specification, Streams).
 
 =====================================  ======================  =====================================
 Cause                                  REs held                Longest wait
@@ -444,7 +446,7 @@ busy while an occasion in the core names it after the core's ring of
 occasions wraps, and an RE or matrix handshake offered on the descriptor
 queue is withdrawn when hresetn clears the queue. ECO 2 refuses a format 3
 descriptor whose DMRS symbol count does not fit its length
-(Geranium-PUCCH interface specification, Descriptor ranges). It is made in
+(Geranium-PUCCH physical and clocking plan, ECO 2). It is made in
 metal alone on the base with spare cells of release 1.2's unmended
 sources, and is not part of the mended layout. Each layout is signed off
 against the block's limits and these targets:

@@ -179,11 +179,11 @@ of the written model by the difference, so that the model is never faster
 than the block (``flow/model_fold.py``; a comment at the head of each model
 says so). In release 1.0 that raised the rising setup of ``mx_prb[0]`` to
 ``mx_prb[6]`` by 9.82 ps at SS and 2.16 ps at FF, and their falling setup
-by 0.76 ps at SS; no other table changed. The sign-off timer leaves the
-same arcs out (it suppresses the warning that it drops them), and so may
-the SoC's timer: its flat timing of those seven ports can then read up to
-9.8 ps better than the model. The block's own final timing, which counts
-the arcs, met every mode and corner within 3.0 ps of sign-off's slacks.
+by 0.76 ps at SS; no other table changed. The sign-off timer counts the
+same arcs: on the layout of run r17, with them disabled, it read 13.4 ps
+more setup slack in shift mode at SS. An SoC timer that leaves them out, as
+the model writer does, can read its flat timing of those seven ports up to
+9.8 ps better than the model.
 
 The clock insertion delay that the models carry, from the clock pin to the
 register and macro clock pins, is:

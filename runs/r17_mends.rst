@@ -90,10 +90,12 @@ The own checks (``r17_mends/own_checks.txt``) all passed but
 Both timers put the worst shift setup path on the ``set_max_delay``
 crossing from ``u_desc_fifo.storage[1][36]`` to
 ``u_ingress.pre_total[7]`` (1,217.8 ps allowed), whose path passes four
-FAx1 cells, two of them from CON to SN. Sign-off's timer leaves those arcs
-out. With every FA and HA CON-to-SN arc disabled the flow's timer reads
-187.4 ps, 11.6 ps above sign-off's, so the arcs are not the whole cause, and
-the rest has not been read. The check stays failing.
+FAx1 cells, two of them from CON to SN. This record first held that
+sign-off's timer leaves those arcs out; run r18 (``runs/r18_agreement.rst``)
+found that it counts them, and that the whole difference came from the
+flow's timer, which took the two inputs of an AO32x2 on one net as
+switching together. With every FA and HA CON-to-SN arc disabled the flow's
+timer read 187.4 ps. The check stayed failing in this run.
 
 ================================  ============  ============  ============
 Figure                            Release 1.2   r17a          r17

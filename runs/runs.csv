@@ -24,3 +24,4 @@ r14,2026-12-24,ac39a32,release 1.2 (make signoff-record and make handoff on a cl
 r15,2026-12-25,eb2ad15,release 1.2 (make signoff comparing with the record; make handoff and signoff run --release on a clean checkout),0.035,0.000,0.008,0,0,154393,24990,r15_release_1_2.rst
 r16,2026-12-25,ff2387a,release 1.3 trials (base with spares and ECO 2 in the working checkout; no whole sign-off passed; power open; timing of trial r16b and cells and area of r16a),0.043,0.000,0.008,0,0,156137,25206,r16_release_1_3_trial.rst
 r17,2026-12-25,774cab6,four defects mended and laid out anew with spare cells (make signoff-record in the working checkout: SIGNOFF PASS; own-agreement fails in shift SS; not a release),0.048,0.000,0.007,0,0,157175,25062,r17_mends.rst
+r18,2026-12-26,8a91092,the sources of r17 laid out with the flow timer reading a gate's inputs one at a time as sign-off does (make signoff-record in the working checkout: SIGNOFF PASS; every own check passes; not a release),0.053,0.000,0.007,0,0,156783,25000,r18_agreement.rst

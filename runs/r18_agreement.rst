@@ -77,29 +77,29 @@ call in the working checkout rebuilt every layout stage from the same
 inputs; it wrote a DEF with the same bytes (md5 4f657702), and the clean
 checkout below rebuilt and signed off the layout alone.
 
-================================  ============  ============
-Figure                            r17           r18
-================================  ============  ============
-placed cells                      157,175       156,783
-spare modules, cells              125, 1,750    126, 1,764
-cell area without spares (um2)    24,885        24,822
-cell area with spares (um2)       25,062        25,000
-power (mW, estimate)              59.345        59.356
-clock network, registers (mW)     6.517, 13.356 6.473, 13.386
-hold buffers, scan shift paths    565           578
-hold buffers, SRAM inputs         434           402
-repair cells                      10,160        9,822
-path-metric loop (ps)             +59.4         +68.8
-clock skew clk, hclk (ps)         51.7, 4.4     46.3, 3.6
-clock skew, sign-off (ps)         47.3          43.3
-setup, func SS (ps)               +48.0         +52.9
-setup, shift SS (ps)              +175.8        +253.7
-hold, worst (ps)                  +7.1 (FF)     +7.3 (FF)
-static IR drop (estimate)         1.20%         1.16% (8.1 mV)
-SLVT share of placed cells        6.5%          8.0%
-wire length (um)                  1,452,630     1,438,755
-flow against sign-off (ps)        9.0 (fails)   2.9
-================================  ============  ============
+================================  ==============  ==============
+Figure                            r17             r18
+================================  ==============  ==============
+placed cells                      157,175         156,783
+spare modules, cells              125, 1,750      126, 1,764
+cell area without spares (um2)    24,885          24,822
+cell area with spares (um2)       25,062          25,000
+power (mW, estimate)              59.345          59.356
+clock network, registers (mW)     6.517, 13.356   6.473, 13.386
+hold buffers, scan shift paths    565             578
+hold buffers, SRAM inputs         434             402
+repair cells                      10,160          9,822
+path-metric loop (ps)             +59.4           +68.8
+clock skew clk, hclk (ps)         51.7, 4.4       46.3, 3.6
+clock skew, sign-off (ps)         47.3            43.3
+setup, func SS (ps)               +48.0           +52.9
+setup, shift SS (ps)              +175.8          +253.7
+hold, worst (ps)                  +7.1 (FF)       +7.3 (FF)
+static IR drop (estimate)         1.20%           1.16% (8.1 mV)
+SLVT share of placed cells        6.5%            8.0%
+wire length (um)                  1,452,630       1,438,755
+flow against sign-off (ps)        9.0 (fails)     2.9
+================================  ==============  ==============
 
 The power figures rest on the SRAMs' typical-only views and the specified
 2 mW per macro, so they are estimates.
